@@ -1,0 +1,142 @@
+=========================================
+Quoll-SF snoop filter: design review
+=========================================
+
+.. sectnum::
+
+Review of the plan
+==================
+
+The plan was checked against the requirements and the locked limits by working
+concrete cases through it, and was then fixed. The failing cases are given in
+the following table, with the fix or the reason for none and the test or run
+that covers each. Bench runs are named as in the specification (section
+Verification plan).
+
+====  ===========  ===================================  ===================================  ==========================
+ID    Severity     Failing case                         Fix                                  Covered by
+====  ===========  ===================================  ===================================  ==========================
+R1    serious      Requests to the banks in turn at     ``EGRESS_DEPTH`` of at least 10      workload run
+                   one per cycle. Every second request  for banks in turn and 12 for         (``req_per_cycle`` = 1.0),
+                   of a bank waits a cycle for the      random addresses.                    random run rate
+                   port, so credits are held 8.5
+                   cycles on average against 8, and
+                   the rate drops to 0.923.
+
+R2    serious      Random addresses with 4-entry bank   Bank queues of 8 entries.            random run rate, hazards
+                   queues. ``req_ready`` is set before                                       run (full bank queue)
+                   the next bank is known, so each
+                   bank needs a spare entry, and a
+                   bank with two reads waiting stops
+                   all four (0.990 per cycle).
+
+R3    serious      A ReadShared evicts line Y, held     The response carries the victim      ``make model`` (message
+                   by agent 5, and sends a              and its address, and the home        model), opcodes run
+                   BackInvalidate. A ReadUnique of Y    agent holds requests to the victim   (victim fields)
+                   from agent 12 then misses and gets   line until its BackInvalidate
+                   no snoop while agent 5 still holds   completes.
+                   Y, possibly dirty.
+
+R4    serious      A victim held by the requester has   The requester is left out of         errors run (double error
+                   an uncorrectable vector and bad      SnpShared and SnpInvalidate only.    and bad parity on a victim
+                   coarse parity. The broadcast         A BackInvalidate covers its whole    that the requester holds)
+                   BackInvalidate skips the             mask.
+                   requester, which keeps the line
+                   untracked.
+
+R5    serious      A clear of the error log acts at     A register write toggles a flag,     errors run (clear in the
+                   two core edges, so a fatal error     and the core acts in the one cycle   cycle of an injected error,
+                   captured at the first is erased at   where flag and copy differ. An       both ``csr_clk`` phases)
+                   the second.                          event in that cycle wins over the
+                                                        clear.
+
+R6    serious      A double-bit error in the tag word   The way never hits, is never a       errors run (double-bit tag,
+                   of a line with sharers 3 and 7. A    victim and is written back as        then the line and other
+                   miss frees the way, reallocates      read. A miss in its set is           lines of the set)
+                   the line with one sharer, and a      answered UNTRACKED with a
+                   later ReadUnique misses agents 3     broadcast snoop.
+                   and 7.
+
+R7    serious      After a core reset alone the banks   Bank enables reset to 0, so all      resets run (core reset in
+                   come back empty and enabled, and a   requests are untracked and           mid-traffic, then
+                   ReadUnique of a line that agent 3    broadcast until software enables     ReadUnique of a held line
+                   holds gets no snoop.                 the banks under the enable rule.     broadcasts)
+
+R8    minor        A request handshaken in the first    Every ready output is gated by the   resets run (each reset
+                   cycle of a reset, before the         synchronized reset of its domain.    with valid held high, no
+                   registered ready has fallen, is                                           handshake)
+                   lost. The same holds for the AXI
+                   readys.
+
+R9    minor        A single-bit error in the vector     The correction rule covers the       errors run (error in an
+                   of an unselected way is never        selected way's vector only.          unselected way, logged
+                   decoded, so a rule to correct                                             when that way is selected)
+                   every single-bit error cannot be
+                   tested.
+
+R10   serious      The locked cell limit of 100,000 is  None. The limit guards against a     first-synthesis and placed
+                   twice the planned size, so a         runaway netlist. The planned size    counts in the runs table
+                   netlist three times the plan         is an estimate, and the design       and README
+                   passes.                              and its own size figure are held
+                                                        to it.
+
+R11   minor        15 + 4 x (33.25 + 40 + 33.25) =      Outline derived again at about 440   floorplan check in CI
+                   441 um of columns in a 435 um        by 220 um, channels 40 um with       (utilization, keep-outs,
+                   outline, without halos.              2 um halos.                          macro orientation)
+
+R12   minor        A local ``csr_clk`` tree of about    The ``csr_clk`` tree is built to     clock tree report of both
+                   70 ps against about 300 ps on        the core tree's insertion delay at   latencies, hold at FF in
+                   ``core_clk`` leaves about -125 ps    the registers.                       sign-off
+                   of hold on paths between the
+                   clocks.
+
+R13   minor        About 4,400 scan hold buffers,       Size restated as about 52,000        placed-instance count in
+                   the clock trees and repair exceed    cells after synthesis and 58,000     the runs table
+                   the 5,000 cells planned between      to 62,000 placed.
+                   synthesis and placement.
+
+R14   minor        ``FILLERxp5`` has ``xp`` in its      None. It is a spacer with no         approved-list check on the
+                   name, so a check by name flags       signal pin and no drive, outside     routed database
+                   every routed filler.                 the fractional-drive rule. The
+                                                        cell-list script names it with
+                                                        that reason.
+====  ===========  ===================================  ===================================  ==========================
+
+Second review
+=============
+
+The plan as fixed was reviewed a second time in the same way. The failing
+cases are given in the following table.
+
+====  ===========  ===================================  ===================================  ==========================
+ID    Severity     Failing case                         Fix                                  Covered by
+====  ===========  ===================================  ===================================  ==========================
+S1    serious      A request answered during a bank's   Requests wait in the bank queue      enables run (requests
+                   sweep hands out a line that the      until the sweep ends. The enable     during the sweep),
+                   swept entries never track.           rule also requires that no request   ``make model`` (pipeline
+                                                        to the bank is outstanding.          model)
+
+S2    serious      A BackInvalidate reaches an agent    The home agent delivers each         ``make model`` (message
+                   before the fill that it must         BackInvalidate only after the        model)
+                   remove, and the fill leaves the      transactions on that line that
+                   line held but untracked.             were answered earlier have
+                                                        completed.
+
+S3    serious      A request already queued behind      The victim-line hold covers          ``make model`` (message
+                   the eviction of its line is          requests already sent. The home      model), hazards run
+                   answered, and the home agent reads   agent reads no memory and grants     (request to a victim line
+                   stale memory for it.                 nothing for the victim line until    already queued, order
+                                                        its BackInvalidate completes.        within a bank)
+                                                        Responses of one bank stay in
+                                                        request order.
+
+S4    serious      A reset of one clock domain alone    The core copy follows the flag       resets run (each reset
+                   leaves the write flag and its core   while either synchronized reset is   alone in each cycle of a
+                   copy different, which acts as a      active, and no write acts then.      register transfer, no
+                   false register write.                                                     register change)
+
+S5    serious      After a double failure the entry     The entry stores all seven regions   errors run (double
+                   is written back with its corrupt     unless the request makes it exact.   failure, then a second
+                   regions, and a later snoop misses                                         request to the line)
+                   holders.
+====  ===========  ===================================  ===================================  ==========================
