@@ -1,0 +1,14 @@
+# ============================================================================
+# func.sdc
+# Functional mode for sign-off
+# ============================================================================
+
+source [file join [file dirname [info script]] flow.sdc]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# scan_en is held low in functional mode, so every scan flop captures D and the
+# clock gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_own_checks.sh
+# Cell-list script and cell check on known cases
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+python="${PYTHON_EXE:-python3}"
+cells="${CELLS_DIR:-build/cells}"
+cases=tests/cases
+passed=0
+failed=0
+
+expect() {
+    local want=$1 label=$2
+    shift 2
+    "$@" >"$log" 2>&1
+    local got=$?
+    if [ "$got" -eq "$want" ]; then
+        passed=$((passed + 1))
+        echo "ok    $label (exit $got)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $label: exit $got, expected $want"
+        sed 's/^/      /' "$log"
+    fi
+}
+
+expect_line() {
+    local want=$1 label=$2 file=$3 line=$4
+    if grep -qxF -- "$line" "$file" 2>/dev/null; then got=0; else got=1; fi
+    expect "$want" "$label" test "$got" -eq 0
+}
+
+log=$(mktemp)
+trap 'rm -f "$log"' EXIT
+
+# ----------------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------------
+
+expect 0 "cell list from the kit" "$python" scripts/cell_list.py "$cells"
+expect 2 "cell list from a missing kit" "$python" scripts/cell_list.py "$cells.missing_kit" --kit /nonexistent/asap7
+expect 1 "missing kit leaves no output" test -e "$cells.missing_kit"
+
+expect_line 0 "AO221x1 approved"             "$cells/approved.txt" AO221x1_ASAP7_75t_R
+expect_line 1 "AO32x1 removed"               "$cells/approved.txt" AO32x1_ASAP7_75t_R
+expect_line 1 "A2O1A1Ixp33 removed"          "$cells/approved.txt" A2O1A1Ixp33_ASAP7_75t_L
+expect_line 1 "NAND2x1p5 removed"            "$cells/approved.txt" NAND2x1p5_ASAP7_75t_R
+expect_line 1 "ICGx2p67DC removed"           "$cells/approved.txt" ICGx2p67DC_ASAP7_75t_L
+expect_line 0 "FILLERxp5 kept"               "$cells/approved.txt" FILLERxp5_ASAP7_75t_R
+expect_line 1 "DFFHQx4 removed"              "$cells/approved.txt" DFFHQx4_ASAP7_75t_L
+expect_line 1 "SLVT scan flop removed"       "$cells/approved.txt" SDFHx1_ASAP7_75t_SL
+expect_line 1 "SLVT clock gate removed"      "$cells/approved.txt" ICGx2_ASAP7_75t_SL
+expect_line 0 "LVT clock gate approved"      "$cells/approved.txt" ICGx2_ASAP7_75t_L
+expect_line 0 "SLVT logic approved"          "$cells/approved.txt" XOR2x2_ASAP7_75t_SL
+expect_line 0 "AO32x1 in the don't-use list" "$cells/dont_use.txt" AO32x1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Cell check
+# ----------------------------------------------------------------------------
+
+check() { "$python" scripts/check_cells.py --approved "$cells/approved.txt" "$@"; }
+
+expect 0 "clean netlist"              check $cases/cells_clean.v
+expect 0 "clean DEF"                  check $cases/cells_clean.def
+expect 1 "AO32 in a netlist"          check $cases/cells_ao32.v
+expect 1 "SLVT flop in a netlist"     check $cases/cells_slvt_flop.v
+expect 1 "SLVT clock gate in a DEF"   check $cases/cells_slvt_icg.def
+expect 1 "SLVT share above 28 %"      check $cases/cells_slvt_share.v
+expect 2 "truncated netlist"          check $cases/cells_unreadable.v
+expect 2 "missing netlist"            check $cases/cells_missing.v
+expect 2 "missing approved list"      "$python" scripts/check_cells.py --approved "$cells/none.txt" $cases/cells_clean.v
+
+echo "own checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
