@@ -22,26 +22,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "csr_clk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "csr_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "csr_rst_n", "active": "low", "sync": true}
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "snoop_filter_tb",
-    "files": ["tb/snoop_filter_tb.sv"],
+    "files": [
+      "tb/sf_tb_pkg.sv",
+      "tb/sf_reference_model.sv",
+      "tb/snoop_filter_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": [""]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=latency",
+      "+test=opcodes",
+      "+test=hazards",
+      "+test=errors",
+      "+test=enables",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=review",
+      "+test=races"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/sf_reference_model.sv",
-  "macros": ["fakeram7_256x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -93,6 +93,12 @@ set_input_delay  {*}$core_edge -min     0 $scan_in
 set_output_delay {*}$core_edge -max 555.5 $scan_out
 set_output_delay {*}$core_edge -min     0 $scan_out
 
+# scan_en is a static test-mode level that fans out to every scan flop. The
+# flow times it from the edge itself, because sign-off holds it by case
+# analysis in both modes and never times its switching, and a half-period
+# budget here only grows a repair tree that the design does not need.
+set_input_delay  {*}$core_edge -max 0 [get_ports scan_en]
+
 # Core reset
 # core_rst_n is asynchronous, so its delay is 0 and its bound is the
 # set_max_delay under Resets, which counts from this arrival.

@@ -4,7 +4,7 @@
 //============================================================================
 
 module sf_ingress #(
-  parameter EGRESS_DEPTH = 12
+  parameter EGRESS_DEPTH = 10
 ) (
   input             clk,
   input             rst,
@@ -26,38 +26,36 @@ module sf_ingress #(
   localparam [3:0] BANK_CREDITS   = 4'd8;
   localparam [3:0] EGRESS_CREDITS = EGRESS_DEPTH[3:0];
 
-  integer group;
   genvar  bank;
-
-  //--------------------------------------------------------------------------
-  // Bank hash at the pins
-  //--------------------------------------------------------------------------
-
-  // The hash is taken before the request register, so the bank credit is
-  // known at the accepting edge and the register drives a one-hot valid.
-  reg [1:0] hash;
-
-  always @(*) begin
-    hash = 2'b00;
-    for (group = 0; group < 20; group = group + 1)
-      hash = hash ^ req_data[2*group +: 2];
-  end
-
-  wire       accept = req_valid & req_ready;
-  wire [3:0] take;
-
-  assign take[0] = accept & (hash == 2'd0);
-  assign take[1] = accept & (hash == 2'd1);
-  assign take[2] = accept & (hash == 2'd2);
-  assign take[3] = accept & (hash == 2'd3);
+  genvar  quarter;
 
   //--------------------------------------------------------------------------
   // Request register
   //--------------------------------------------------------------------------
 
+  wire accept = req_valid & req_ready;
+
+  // The bank hash is split across the register. Each quarter of the twenty
+  // address groups is folded at the pins, and the last two levels and the
+  // decode follow the register, so neither side of it holds the whole tree.
+  wire [7:0] partial_hash;
+
+  generate
+    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : gen_partial_hash
+      wire [9:0] groups = req_data[10*quarter +: 10];
+
+      assign partial_hash[2*quarter +: 2] = groups[1:0]
+                                          ^ groups[3:2]
+                                          ^ groups[5:4]
+                                          ^ groups[7:6]
+                                          ^ groups[9:8];
+    end
+  endgenerate
+
   wire        request_clk;
   reg  [63:0] request;
-  reg  [3:0]  valid;
+  reg  [7:0]  request_hash;
+  reg         accepted;
 
   sf_clock_gate u_request_gate (
     .clk         (clk),
@@ -67,17 +65,34 @@ module sf_ingress #(
   );
 
   always @(posedge request_clk) begin
-    request <= req_data;
+    request      <= req_data;
+    request_hash <= partial_hash;
   end
 
   always @(posedge clk) begin
     if (rst)
-      valid <= 4'b0000;
+      accepted <= 1'b0;
     else
-      valid <= take;
+      accepted <= accept;
   end
 
-  assign bank_valid   = valid;
+  //--------------------------------------------------------------------------
+  // Bank select
+  //--------------------------------------------------------------------------
+
+  wire [1:0] hash = request_hash[1:0]
+                  ^ request_hash[3:2]
+                  ^ request_hash[5:4]
+                  ^ request_hash[7:6];
+
+  wire [3:0] take;
+
+  assign take[0] = accepted & (hash == 2'd0);
+  assign take[1] = accepted & (hash == 2'd1);
+  assign take[2] = accepted & (hash == 2'd2);
+  assign take[3] = accepted & (hash == 2'd3);
+
+  assign bank_valid   = take;
   assign bank_request = request;
 
   //--------------------------------------------------------------------------
@@ -107,24 +122,25 @@ module sf_ingress #(
   // Bank credits
   //--------------------------------------------------------------------------
 
-  // Both outcomes are formed from registers, and the late hash only selects.
+  // A bank credit is taken one edge after acceptance, once the hash of the
+  // registered request is known. Ready is formed before the next request's
+  // bank is known, so a request accepted at this edge holds a spare credit
+  // in every bank until it is counted.
   reg  [3:0] bank_free [0:3];
   wire [3:0] bank_ok;
 
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : gen_bank_credit
       wire [3:0] base = bank_free[bank] + {3'b000, bank_return[bank]};
-      wire [3:0] less = base - 4'd1;
+      wire [3:0] next = base - {3'b000, take[bank]};
 
-      assign bank_ok[bank] = take[bank] ? (base >= 4'd2) : (base >= 4'd1);
+      assign bank_ok[bank] = accept ? (next >= 4'd2) : (next >= 4'd1);
 
       always @(posedge clk) begin
         if (rst)
           bank_free[bank] <= BANK_CREDITS;
-        else if (take[bank])
-          bank_free[bank] <= less;
         else
-          bank_free[bank] <= base;
+          bank_free[bank] <= next;
       end
     end
   endgenerate

@@ -4,7 +4,7 @@
 //============================================================================
 
 module snoop_filter #(
-  parameter EGRESS_DEPTH = 12
+  parameter EGRESS_DEPTH = 10
 ) (
   input          core_clk,
   input          csr_clk,
