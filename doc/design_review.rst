@@ -140,3 +140,29 @@ S5    serious      After a double failure the entry     The entry stores all sev
                    regions, and a later snoop misses                                         request to the line)
                    holders.
 ====  ===========  ===================================  ===================================  ==========================
+
+Decisions taken during implementation
+=====================================
+
+Decisions taken while the RTL and the flow were written that leave a rule of
+the requirements or a fix above in part unmet are given in the following
+table, in the same form.
+
+====  ===========  ===================================  ===================================  ==========================
+ID    Severity     Failing case                         Fix                                  Covered by
+====  ===========  ===================================  ===================================  ==========================
+D1    minor        A core reset starts while the AXI    None. Gating the readys by the core  resets run (core reset in
+                   readys are 1. The slave accepts a    reset would put a ``core_clk`` path  each cycle of a register
+                   transfer for up to two core cycles,  on an AXI output, with about 0.1 ns  transfer, SLVERR and no
+                   until the first ``csr_clk`` edge at  of budget from the odd core edge.    register change)
+                   which it sees the synchronized core  The transfer completes with SLVERR,
+                   reset, against the rule that no      read data 0, and changes no
+                   port accepts a transfer while the    register.
+                   logic behind it is in reset.
+
+D2    minor        ``EGRESS_DEPTH`` of 10 against the   None. The design is over its         workload run
+                   12 of R1 for random addresses, so    planned size, and 10 is the          (``req_per_cycle`` = 1.0),
+                   random traffic can fall below one    smallest depth that holds the        random run rate in the
+                   request per cycle (0.996 in the      workload at one request per cycle    runs table
+                   cycle model).                        for banks in turn.
+====  ===========  ===================================  ===================================  ==========================

@@ -472,15 +472,22 @@ Reset            Minimum                    Time
 ``csr_rst_n``    4 ``csr_clk`` cycles       8.89 ns
 ===============  =========================  =========
 
-No port accepts a transfer while the logic behind it is in reset.
 ``req_ready`` is held at 0 during the core reset, and ``rsp_valid`` and
 ``snp_valid`` fall. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-are held at 0 during the register reset, and during a core reset from the
-first ``csr_clk`` edge at which the core is in reset. ``s_axi_bvalid`` and
-``s_axi_rvalid`` fall during the register reset. An AXI transfer accepted just
-before that edge, or waiting on the core when the core reset starts, completes
-with SLVERR and has no effect. Neither reset alone causes a register
-write.
+are held at 0 during the register reset, and ``s_axi_bvalid`` and
+``s_axi_rvalid`` fall. Neither reset alone causes a register write.
+
+The AXI readys are registers of the ``csr_clk`` domain and are gated at the
+output only by the synchronized register reset. A path from a ``core_clk``
+flop to an AXI output would have about 0.1 ns, one core cycle from the odd
+``core_clk`` edge less the 1 ns output delay. The slave therefore stops
+accepting at the first ``csr_clk`` edge at which it sees the synchronized core
+reset, and holds its readys at 0 from that edge until the core reset ends. A
+transfer accepted at that edge, which comes at most two core cycles after the
+core reset takes effect, completes with SLVERR, returns read data 0 and
+changes no register. So does a transfer waiting on the core when the core
+reset starts. This is the only case in which a port accepts a transfer while
+the logic behind it is in reset.
 
 After the core reset, ``req_ready`` rises at most three core cycles after
 ``core_rst_n`` rises, and requests are answered UNTRACKED until software
@@ -549,15 +556,30 @@ The block has no snoop-completion input, and it updates an entry at lookup
 time as though its snoops had already been performed. The home agent must
 therefore keep the following rules.
 
-#. On a response with ``victim_valid``, the home agent holds all requests to
-   the victim line, whether not yet sent or already sent to the block, until
-   the BackInvalidate of that line has completed. For a request already sent,
-   it reads no memory and grants nothing for the victim line until then.
-#. The home agent delivers each BackInvalidate only after all transactions on
-   that line that were answered earlier have completed, so that a fill in flight
+#. The home agent sends at most one request per line to the block until that
+   transaction has completed. A transaction completes when the requester has
+   its fill.
+#. The home agent handles the answered items of one line (transactions and
+   BackInvalidates) in the order of their responses. On a response with
+   ``victim_valid``, new requests to the victim line are held at the home
+   agent until the BackInvalidate of that line has completed. A request to the
+   victim line that is answered after that response is neither granted nor has
+   its snoop delivered until then, and no memory is read for it.
+#. The home agent delivers each BackInvalidate only after every item on that
+   line that was answered earlier has completed, so that a fill in flight
    reaches its agent before the BackInvalidate.
+#. The home agent never has two snoops of one line outstanding at one agent.
+   This includes the broadcast snoops of untracked requests, which the
+   previous two rules order behind a BackInvalidate of the same line.
+#. A grant carries memory data only after every snoop reply of its
+   transaction has been written back. A CleanUnique whose requester lost its
+   copy to a snoop is therefore answered with data.
+#. Agents accept a snoop of any type in any state, and answer without data
+   when they hold no copy, because coarse and broadcast masks name agents
+   that hold nothing.
 #. A bank may be enabled only when no agent holds a line of that bank and no
    request to that bank is outstanding. At power-up this holds before the
    caches are enabled.
-#. Requests without a response at a core reset are lost and must not be
-   waited for.
+#. A core reset drops the requests inside the block without a response. The
+   home agent must not wait for them and must send them again, and the
+   repeated requests are answered UNTRACKED until software enables the banks.

@@ -7,7 +7,7 @@ earlier plan's behaviour. The make target checks that the models pass as
 written and that every such switch gives a counterexample.
 
 Message model
-~~~~~~~~~~~~~
+-------------
 
 ``sf_protocol.m`` holds two agents, two lines that map to one set of one
 bank, and a filter with one way, so a miss on either line evicts the other.
@@ -50,7 +50,7 @@ The model passes with 28,437,864 states in 179 s to 190 s on four threads (two r
 is 44 bytes.
 
 Pipeline model
-~~~~~~~~~~~~~~
+--------------
 
 ``sf_pipeline.m`` holds one bank with two sets, a bank queue of three entries
 and at most three requests in the bank (the bank credits). One rule fires per
@@ -72,7 +72,7 @@ from every state the queue must be able to drain. The model passes with
 32,264 states in 1 s.
 
 Counterexamples
-~~~~~~~~~~~~~~~
+---------------
 
 Each switch set back to the earlier plan gives the following shortest
 counterexample (one thread, breadth first). Agent 0 and agent 1 are the two
@@ -179,7 +179,7 @@ Sweep and first read     enables   A request waiting during the sweep issues
 =======================  ========  ==========================================
 
 Rules the models depend on
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+--------------------------
 
 The models pass only under the following rules, which the specification and
 the interface must state.
@@ -202,18 +202,25 @@ the interface must state.
 * An agent accepts a snoop of any type in any state, and answers without data
   when it holds no copy, because coarse and broadcast masks name agents that
   hold nothing.
-* Requests to a sweeping bank wait in the bank queue. The bank enters service
-  after its last sweep write, and the first lookup issues at the next edge.
-  The sweep starts only after every write in flight has landed.
-* A request of a disabled bank follows the same issue rule as a lookup (no
-  issue at R when a request issued at R-4), so responses of one bank stay in
-  acceptance order across an enable or disable.
+* Requests to a sweeping bank wait in the bank queue. The sweep starts only
+  after every write in flight has landed. The bank enters service at the edge
+  of its last sweep write, and the first lookup reads at the next edge,
+  because issue uses the bank state held before the edge. The RTL follows
+  the same rule.
+* Responses of one bank stay in acceptance order across an enable or
+  disable. The model applies the port rule (no issue at R when a request
+  issued at R-4) and the same-set hold to every request, those of a disabled
+  bank included, which is stricter than the RTL. In the RTL, requests of a
+  disabled bank and ERROR requests take no SRAM access and ignore the port
+  slot. Order is kept there because requests issue in order and the pipeline
+  latency is fixed, so every message leaves the same number of cycles after
+  its issue, whatever the bank state.
 * A core reset drops the requests inside the block without a response. The
   home agent must send such requests again, and the repeats are answered
   untracked.
 
 What the models leave out
-~~~~~~~~~~~~~~~~~~~~~~~~~
+-------------------------
 
 The message model has one set of one bank and two agents. Each agent is a
 region of its own, so a coarse entry lists exact agents but follows the
@@ -234,7 +241,7 @@ stage stalls after issue. Its read-to-write-back check holds by construction
 for the same reason, at 4 cycles against the limit of 6.
 
 Run times
-~~~~~~~~~
+---------
 
 The runs below were measured with ``make model`` on four threads. Each
 switch run uses one thread.

@@ -90,8 +90,10 @@ following table.
 =====  =====  =====================================================================
 Edge   Stage  Work in the cycle before the edge
 =====  =====  =====================================================================
-E0     I      Request captured at the north-west pins, credits taken
-E1     R      Hash, transport to the bank, hold and port check, SRAM read issued
+E0     I      Request and partial hash captured at the north-west pins, egress
+              credits taken
+E1     R      Last two hash levels, bank decode, transport to the bank, bank credit
+              taken, hold and port check, SRAM read issued
 E2     T      SRAM access, decode and compare of eight tag words, vector and coarse
               rows captured
 E3     V      Victim choice, selected vector decoded and corrected, coarse parity
@@ -102,11 +104,16 @@ E5     W      Encode and row merge, SRAM write issued, response and snoop writte
 E6            Response and snoop transferred at the port
 =====  =====  =====================================================================
 
+The bank hash is split across the request register, so that neither the pin
+side nor stage R holds the whole XOR tree. Each quarter of the twenty address
+groups (five groups) is folded at the pins into a 2-bit partial hash, which is
+registered with the request. The last two XOR levels and the bank decode
+follow the register, in the cycle from E0 to E1.
+
 Request to snoop is thus 6 cycles against the limit of 7, and the read of a
 set to its write-back is 4 cycles against 6. The spare cycle in each is kept
 for splitting stage T, should the SRAM access and the tag check not close in
-one cycle. The split would give 7 and 5 cycles, still
-within both limits.
+one cycle. The split would give 7 and 5 cycles, still within both limits.
 
 The head of the bank queue issues at edge t when two conditions hold. The SRAM
 port must not be written at t, so no lookup may have issued at t-4. No lookup
@@ -115,6 +122,12 @@ t+5 or later and sees the row written at t+4. A lookup therefore occupies the
 port for two edges, and a bank takes one lookup every second cycle on average.
 With four banks this gives two lookups per cycle against the one request per
 cycle that the ingress delivers.
+
+Requests of a disabled bank and ERROR requests take no SRAM access, so they
+ignore both conditions and issue whenever they reach the head of the queue,
+except during a sweep. Their messages leave the same fixed number of cycles
+after issue as those of a lookup. Issue is in order and the pipeline latency
+is fixed, so the messages of a bank keep request order without the port rule.
 
 A lookup of a bank in service writes back all five rows, because the
 macros have no write mask. Tag words are written back corrected, except an
@@ -129,12 +142,13 @@ Bank states
 A bank is disabled after the core reset and answers its requests UNTRACKED
 without touching its SRAMs. When its enable bit is set, it waits until its
 last lookup in flight has written, then sweeps all 256 sets in 256 cycles,
-writing all-zero rows to the five macros, and enters service. Requests issue
-from the queue only in service, so they wait during the sweep. Clearing the
+writing all-zero rows to the five macros, and enters service. The first sweep
+write comes at the edge after the last lookup write. No request issues during
+the sweep, so requests wait in the queue. The bank enters service at the edge
+of its last sweep write, and the first lookup reads at the next edge, because
+the issue rule uses the bank state held before the edge. Clearing the
 enable bit disables the bank at once and abandons a sweep, while lookups
-already issued complete and write their rows. ERROR requests pass through
-their bank's queue and pipeline in order, without SRAM access, so that the
-responses of a bank stay in request order.
+already issued complete and write their rows.
 
 Memories
 ========
@@ -241,17 +255,24 @@ Flow control and credits
 
 The ingress keeps credits for the queues behind it: eight per bank queue and
 ``EGRESS_DEPTH`` each for the response and snoop queues. A request takes one
-credit of its bank and one of each egress queue when it is accepted. A bank
-credit returns when the request issues from the bank queue. A snoop credit
-returns at stage U when the request makes no snoop. Response and snoop credits
-otherwise return when the entry leaves at the port. Returns are registered for
-one cycle before they reach the counters, because they cross the block.
+credit of each egress queue when it is accepted at E0. It takes the credit of
+its bank one edge later, at E1, once the bank of the registered request is
+known. A bank credit returns when the request issues from the bank queue. A
+snoop credit returns at stage U when the request makes no snoop. Response and
+snoop credits otherwise return when the entry leaves at the port. Returns are
+registered for one cycle before they reach the counters, because they cross
+the block.
 
-``req_ready`` is a register and is 1 only while each bank has a free credit
-and both egress queues have one, after the updates at that edge. Because it is
-computed before the next request's bank is known, each bank must keep a spare
-credit. No pipeline stage stalls after issue, since each message already owns
-its queue entry.
+``req_ready`` is a register and is 1 only while every bank and both egress
+queues have a free credit after the updates at that edge. It is computed
+before the next request's bank is known, and a request accepted at that edge
+is not yet counted against its bank, so that request holds a spare credit in
+every bank until it is counted. A bank therefore allows ``req_ready`` when its
+free credits after the update, less one when a request is accepted at this
+edge, are at least 1. The egress counts already include a request accepted at
+this edge, so an egress queue needs only 1 free credit after the update. No
+pipeline stage stalls after issue, since each message already owns its queue
+entry.
 
 Egress depth
 ------------
@@ -292,16 +313,18 @@ following table.
 12                  1.000               1.000
 ==================  ==================  ===================
 
-``EGRESS_DEPTH`` is therefore 12 at first synthesis. It may be reduced to 10 to
-meet the planned size only if the random-address run of the testbench still
-gives 1.0.
+``EGRESS_DEPTH`` is 10, the smallest value that holds the workload at one
+request per cycle for banks visited in turn. It was chosen at first synthesis,
+because the design is over its planned size (section `Size`_). The rate of the
+testbench's random run at this depth is given in the runs table.
 
 Bank queues
 -----------
 
-A bank queue holds a request from its acceptance until its issue. Because
-``req_ready`` stops all requests when any bank has no spare credit, a short
-queue stalls the whole ingress whenever one bank has a few reads waiting. With
+A bank credit is held from one edge after acceptance until the request
+issues, and an arriving request passes straight to the head of an empty queue.
+Because ``req_ready`` stops all requests when any bank has no spare credit, a
+short queue stalls the whole ingress whenever one bank has a few reads waiting. With
 4 entries and ``EGRESS_DEPTH`` of 12 the cycle model gives 0.996 requests per
 cycle for random addresses (design review case R2), and with 8 entries 1.000,
 so each bank queue has 8 entries.
@@ -375,11 +398,14 @@ clock. All registers use synchronous reset, because the ASAP7 scan flops have
 no reset pin, so each clock must run during its reset. Each ready output is
 gated by the synchronized reset of its domain, so no transfer is accepted in
 the first cycle of a reset, before a registered ready has fallen. The AXI
-readys take the core reset at the next ``csr_clk`` edge instead, because a path
-from a ``core_clk`` flop to an AXI output would have no budget. A transfer
-accepted before that edge is answered with SLVERR. Flops behind clock gates hold
-payload only and need no reset. The valid bits and state that a reset must
-clear run on the ungated clock.
+readys are registers of the ``csr_clk`` domain and are gated at the output
+only by the synchronized register reset. The slave sees the core reset at the
+next ``csr_clk`` edge, because a path from a ``core_clk`` flop to an AXI
+output has only about 0.1 ns (one core cycle from the odd core edge, less the
+1 ns output delay). A transfer accepted at that edge completes with SLVERR and
+changes nothing (design review case D1). Flops behind clock gates hold payload
+only and need no reset. The valid bits and state that a reset must clear run
+on the ungated clock.
 
 A core reset alone clears the core domain and leaves the SRAM contents as they
 are. The banks come back disabled, so requests are answered UNTRACKED at once.
@@ -477,10 +503,10 @@ Clock tree
 ==========
 
 The ``core_clk`` tree runs from its west pin along the north strip and down
-each bank channel. Clock gates sit per pipeline stage, per queue entry and per
-bank, about 70 in all, so idle banks and empty queue entries draw no clock
-power. The SRAM clock pins are tapped earlier in the tree than the flops of
-their bank. Read data then arrive earlier in stage T, and the SRAM inputs,
+each bank channel. Clock gates sit per pipeline stage, per queue entry and on
+the request register, 81 in all at an ``EGRESS_DEPTH`` of 10, so idle banks
+and empty queue entries draw no clock power. The SRAM clock pins are tapped
+earlier in the tree than the flops of their bank. Read data then arrive earlier in stage T, and the SRAM inputs,
 launched on the later clock, meet the 50 ps hold that the macros ask on each
 input without buffers.
 
@@ -533,8 +559,9 @@ Scan
 
 All flops are ``SDFH`` scan flops, which have a QN output only. There are 16
 chains: chains 0 to 14 hold the core flops and chain 15 the CSR flops, so no
-chain crosses clocks and no lockup latches are needed. With about 17,000 flops
-each core chain holds about 1,130, which take 11.3 us to load at 100 MHz. The
+chain crosses clocks and no lockup latches are needed. With about 18,300 flops
+at first synthesis each core chain holds about 1,220, which take 12.2 us to
+load at 100 MHz. The
 chains are stitched by location after placement and end near the west edge at
 their scan pins. ``scan_out`` is tied to 0 in the RTL until stitching.
 
@@ -597,14 +624,39 @@ or late is covered by the synchronizer. No other exception is planned.
 Size
 ====
 
-The block is estimated at about 17,000 flops (rows carried through stages T, V
-and U of each bank, bank queues, egress entries) and 35,000 logic cells, so
-about 52,000 cells after synthesis. Hold buffers at the SRAM inputs and between
-scan flops, the clock trees and timing repair add about 6,000 to 10,000, so
-58,000 to 62,000 instances are expected after placement against the planned
-50,000. These figures are corrected with the counts of the first synthesis,
-after which ``EGRESS_DEPTH`` is set. The design is neither padded nor cut to
-meet the planned size.
+The plan estimated about 17,000 flops and 35,000 logic cells, so about 52,000
+cells after synthesis and 58,000 to 62,000 placed against the planned 50,000.
+The first synthesis (run synth-1 in the runs table, Yosys with the
+``read_slang`` front end in OpenROAD-flow-scripts, slow corner, approved list,
+``EGRESS_DEPTH`` of 12) gives the figures in the following table.
+
+===================================  ==========================================
+Item                                 Synthesis
+===================================  ==========================================
+Cells                                72,465
+Flops (``DFFHQNx1``, LVT)            18,327
+Clock gates (``ICGx2``, LVT)         85
+Macros                               20
+Inverters                            about 9,000
+Buffers                              about 7,700
+SLVT share of standard cells         12.65%
+Standard-cell area                   about 10,900 um\ :sup:`2`
+Chip area as Yosys counts it         49,391 um\ :sup:`2`, with 38,500
+                                     um\ :sup:`2` of macros
+===================================  ==========================================
+
+The estimate was low for three reasons. The flops number 18,300 against
+17,000. The flops, like the scan flops that replace them, have an inverted
+output only, so most flop outputs drive an inverter. The four write ports of
+the two egress queues take about 7,800 cells at a depth of 12.
+
+The planned size is therefore corrected to about 72,500 cells after synthesis
+and, from the first placement, about 75,000 to 80,000 placed instances. The
+placed count is given in the runs table. ``EGRESS_DEPTH`` is set to 10 to keep
+the queues no larger than the throughput needs (section `Egress depth`_), and
+the design is neither padded nor cut to meet the planned size. The
+standard-cell area is below the 12,100 um\ :sup:`2` from which the outline was
+derived, so the outline of section `Floorplan`_ stands.
 
 Verification plan
 =================
