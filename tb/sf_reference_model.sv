@@ -1138,6 +1138,36 @@ package sf_reference_model;
                        response_text(expected.response));
     endfunction
 
+    // Compares a response still waiting for rsp_ready with the one due next
+    // in its bank, without taking it off the scoreboard.
+    function string peek_response(bit [89:0] seen);
+      int bank;
+      bank = seen[77:76];
+      if (awaiting_response[bank].size() == 0 && unevaluated[bank].size() == 0)
+        return $sformatf("rsp_valid high with no response due: %s", response_text(seen));
+      if (awaiting_response[bank].size() == 0)
+        evaluate_next(bank, 1'b0, seen, '0);
+      if (awaiting_response[bank][0].response == seen)
+        return "";
+      return $sformatf("waiting response mismatch (expected/seen)%s; expected %s",
+                       response_diff(awaiting_response[bank][0].response, seen),
+                       response_text(awaiting_response[bank][0].response));
+    endfunction
+
+    function string peek_snoop(bit [114:0] seen);
+      int bank;
+      bank = seen[114:113];
+      while (awaiting_snoop[bank].size() == 0 && unevaluated[bank].size() != 0)
+        evaluate_next(bank, 1'b1, '0, seen);
+      if (awaiting_snoop[bank].size() == 0)
+        return $sformatf("snp_valid high with no snoop due: %s", snoop_text(seen));
+      if (awaiting_snoop[bank][0].snoop == seen)
+        return "";
+      return $sformatf("waiting snoop mismatch (expected/seen)%s; expected %s",
+                       snoop_diff(awaiting_snoop[bank][0].snoop, seen),
+                       snoop_text(awaiting_snoop[bank][0].snoop));
+    endfunction
+
     function string check_snoop(bit [114:0] seen, longint cycle);
       int              bank;
       expected_snoop_t expected;

@@ -242,6 +242,10 @@ module snoop_filter_tb;
     send_queue.push_back(build(address, agent, opcode));
   endfunction
 
+  function automatic void send_any_id(bit [39:0] address, int agent, bit [5:0] opcode);
+    send_queue.push_back(make_request(address, agent, opcode, 12'(random_word())));
+  endfunction
+
   function automatic bit [39:0] line(int bank, int set, int tag);
     return line_address(tag[29:0], set[7:0], bank[1:0]);
   endfunction
@@ -354,6 +358,10 @@ module snoop_filter_tb;
         message = model.check_response(rsp_data);
         if (message != "")
           fail(message);
+      end else if (rsp_valid) begin
+        message = model.peek_response(rsp_data);
+        if (message != "")
+          fail(message);
       end
       if (snp_valid && snp_ready) begin
         message = model.check_snoop(snp_data, cycle);
@@ -367,6 +375,10 @@ module snoop_filter_tb;
           if (model.last_snoop_latency > max_snoop_latency)
             max_snoop_latency = model.last_snoop_latency;
         end
+      end else if (snp_valid) begin
+        message = model.peek_snoop(snp_data);
+        if (message != "")
+          fail(message);
       end
     end
     while (model.row_messages.size() != 0)
@@ -848,6 +860,13 @@ module snoop_filter_tb;
       longint start_cycle;
       real    rate;
       int     bank;
+      axi_ready_percent = 60;
+
+      // Untracked broadcasts of random lines through full egress queues
+      for (int i = 0; i < 1000; i++)
+        send_any_id({random_word(), random_word()} & 40'hff_ffff_ffff, random_agent(2), random_opcode(8));
+      wait_under_pressure(20000);
+
       enable_banks(4'hf);
 
       // Rate with uniformly random addresses
@@ -862,6 +881,8 @@ module snoop_filter_tb;
       rate = real'(accepted_total - start_accepts) / real'(cycle - start_cycle);
       $display("FIGURE random_req_per_cycle %0.4f", rate);
       wait_quiet();
+
+      tracked_under_pressure(8, 250);
 
       // Colliding lines, illegal requests and back-pressure
       valid_percent     = 70;
@@ -880,6 +901,97 @@ module snoop_filter_tb;
       rsp_ready_percent = 100;
       snp_ready_percent = 100;
       check_registers("after random traffic");
+    endtask
+
+    // Waits for the send queue to empty while both egress channels are held
+    // in turn for long enough to fill every queue entry, then for quiet.
+    task automatic wait_under_pressure(int limit);
+      int waited;
+      int next_event;
+      waited     = 0;
+      next_event = 0;
+      while ((send_queue.size() != 0 || req_valid) && waited < limit) begin
+        @(negedge core_clk);
+        waited++;
+        next_event--;
+        if (next_event <= 0) begin
+          case (random_range(2))
+            0:       rsp_stall = random_range(40, 12);
+            1:       snp_stall = random_range(40, 12);
+            default: begin
+              rsp_stall = random_range(40, 12);
+              snp_stall = random_range(40, 12);
+            end
+          endcase
+          rsp_ready_percent = random_range(100, 40);
+          snp_ready_percent = random_range(100, 40);
+          next_event = random_range(70, 25);
+        end
+      end
+      rsp_ready_percent = 100;
+      snp_ready_percent = 100;
+      wait_quiet(limit);
+    endtask
+
+    // Random lines of a few sets per bank, with random sharers, victims and
+    // stored errors, so the messages that queue up vary in every field
+    task automatic tracked_under_pressure(int rounds, int burst);
+      int        pool_bank [24];
+      int        pool_set  [24];
+      int        pool_tags [24][6];
+      int        pick;
+      int        tag_index;
+      int        way;
+      int        first;
+      int        second;
+      foreach (pool_bank[p]) begin
+        pool_bank[p] = p % 4;
+        pool_set[p]  = random_range(255);
+        foreach (pool_tags[p][t])
+          pool_tags[p][t] = random_word();
+      end
+      foreach (pool_bank[p])
+        foreach (pool_tags[p][t]) begin
+          send_any_id(line(pool_bank[p], pool_set[p], pool_tags[p][t]), random_range(55), OP_READ_SHARED);
+          send_any_id(line(pool_bank[p], pool_set[p], pool_tags[p][t]), random_range(55), OP_READ_SHARED);
+        end
+      wait_quiet();
+
+      for (int round = 0; round < rounds; round++) begin
+        // Stored errors, met by the next lookups of the set. Vector and
+        // coarse errors go to a way that holds a line of the pool, since
+        // only the selected way is checked.
+        foreach (pool_bank[p]) begin
+          if (random_range(1))
+            inject_word(pool_bank[p], pool_set[p], WORD_TAG, random_range(7), random_range(38));
+          way = model.way_of(line(pool_bank[p], pool_set[p], pool_tags[p][random_range(5)]));
+          if (way < 0)
+            way = random_range(7);
+          case (random_range(9))
+            0, 1, 2: inject_word(pool_bank[p], pool_set[p], WORD_VECTOR, way, random_range(63));
+            3, 4, 5: begin
+              first = random_range(63);
+              do second = random_range(63); while (second == first);
+              inject_word(pool_bank[p], pool_set[p], WORD_VECTOR, way, first, second);
+            end
+            6, 7, 8: inject_word(pool_bank[p], pool_set[p], WORD_COARSE, way, random_range(7));
+            default: ;
+          endcase
+          if (round == 1 && p < 2)
+            inject_word(pool_bank[p], pool_set[p], WORD_TAG, random_range(7), 3, 36);
+        end
+
+        for (int i = 0; i < burst; i++) begin
+          pick      = random_range(23);
+          tag_index = random_range(5);
+          if (random_range(9) >= 7)
+            pool_tags[pick][tag_index] = random_word();
+          send_any_id(line(pool_bank[pick], pool_set[pick], pool_tags[pick][tag_index]), random_agent(1),
+                      random_opcode(4));
+        end
+        wait_under_pressure(20000);
+      end
+      clear_registers();
     endtask
 
     // ========================================================================
@@ -1258,8 +1370,129 @@ module snoop_filter_tb;
       csr_write(REG_BROADCAST_COUNT, 32'h0);
       check_registers("after counter clears");
 
+      tag_single_errors();
+      tag_fatal_in_every_way();
+      coarse_in_every_bank();
       test_clear_race();
       check_registers("after errors");
+    endtask
+
+    // Single errors on every bit of the tag words, data and check bits, in
+    // every way of every bank. Each lookup has an error in all eight ways at
+    // different bits. Then check bits in one way at a time.
+    task automatic tag_single_errors();
+      int set;
+      for (int bank = 0; bank < 4; bank++) begin
+        set = 100 + bank;
+        fill_set(bank, set, 1, 8, 3 + bank);
+        for (int position = 0; position < 39; position++) begin
+          for (int way = 0; way < 8; way++)
+            inject_word(bank, set, WORD_TAG, way, (position + 5 * way) % 39);
+          isolated(line(bank, set, 1 + (position + bank) % 8), 10 + position % 40, OP_READ_SHARED);
+          expect_log(1, 1, ERROR_TAG_CORRECTED, 0, set, bank, "tag errors in every way");
+          csr_write(REG_ERROR_LOG, 32'h1, 4'h1);
+        end
+        for (int way = 0; way < 8; way++) begin
+          inject_word(bank, set, WORD_TAG, way, 32 + (way + bank) % 7);
+          isolated(line(bank, set, 1 + (way + 3) % 8), 20 + way, OP_READ_UNIQUE);
+          expect_log(1, 0, ERROR_TAG_CORRECTED, way, set, bank, "check bit error in one way");
+          csr_write(REG_ERROR_LOG, 32'h1, 4'h1);
+        end
+      end
+    endtask
+
+    // A double-bit error in each way of each bank, in a full set of its own;
+    // misses are then untracked and hits on the other ways go on as usual.
+    task automatic tag_fatal_in_every_way();
+      int set;
+      int first;
+      int second;
+      int other;
+      for (int bank = 0; bank < 4; bank++)
+        for (int way = 0; way < 8; way++)
+          for (int tag = 1; tag <= 8; tag++)
+            send(line(bank, 120 + 8 * bank + way, tag), (tag * 7 + way) % 56, OP_READ_SHARED);
+      wait_quiet();
+
+      for (int bank = 0; bank < 4; bank++)
+        for (int way = 0; way < 8; way++) begin
+          set   = 120 + 8 * bank + way;
+          first = random_range(38);
+          do second = random_range(38); while (second == first);
+          if (way == 6) begin
+            first  = random_range(21);
+            second = random_range(38, 22);
+          end
+          inject_word(bank, set, WORD_TAG, way, first, second);
+        end
+
+      for (int bank = 0; bank < 4; bank++)
+        for (int way = 0; way < 8; way++) begin
+          set   = 120 + 8 * bank + way;
+          other = (way + 1 + random_range(6)) % 8;
+          send(line(bank, set, 40), 9, OP_READ_SHARED);
+          send(line(bank, set, 1 + other), 11, OP_READ_SHARED);
+          send(line(bank, set, 1 + way), 12, OP_READ_UNIQUE);
+          send(line(bank, set, 41), 13, OP_CLEAN_EVICT);
+          send(line(bank, set, 1 + other), 14, OP_CLEAN_UNIQUE);
+          send(line(bank, set, 40), 15, OP_READ_SHARED);
+        end
+      wait_quiet();
+      expect_log(1, 1, ERROR_TAG_UNCORRECTABLE, 0, 120, 0, "uncorrectable tag in every way");
+      clear_registers();
+    endtask
+
+    // Coarse entries made by fallback in two ways of every bank, then hit
+    // with every opcode, and one of them evicted while still coarse
+    task automatic coarse_in_every_bank();
+      int        set;
+      int        ways [2];
+      int        first;
+      int        second;
+      int        misses;
+      bit [39:0] x;
+      for (int bank = 0; bank < 4; bank++) begin
+        set = 160 + bank;
+        for (int tag = 1; tag <= 8; tag++) begin
+          send(line(bank, set, tag), (tag * 9 + bank) % 56, OP_READ_SHARED);
+          send(line(bank, set, tag), (tag * 9 + bank + 20) % 56, OP_READ_SHARED);
+        end
+        wait_quiet();
+        ways[0] = bank;
+        ways[1] = 7 - bank;
+        foreach (ways[i]) begin
+          first = random_range(63);
+          do second = random_range(63); while (second == first);
+          inject_word(bank, set, WORD_VECTOR, ways[i], first, second);
+        end
+
+        x = line(bank, set, 1 + ways[0]);
+        send(x, 30, OP_READ_SHARED);
+        send(x, 47, OP_READ_SHARED);
+        send(x, 2, OP_CLEAN_EVICT);
+        send(x, 55, OP_READ_SHARED);
+        send(x, 33, OP_READ_UNIQUE);
+        send(x, 5, OP_READ_SHARED);
+        send(x, 33, OP_CLEAN_EVICT);
+        x = line(bank, set, 1 + ways[1]);
+        send(x, 17, OP_READ_SHARED);
+        send(x, 17, OP_CLEAN_EVICT);
+        send(x, 40, OP_READ_SHARED);
+        send(x, 0, OP_CLEAN_UNIQUE);
+        send(x, 50, OP_READ_SHARED);
+        wait_quiet();
+
+        // Make way ways[1] coarse again and evict it
+        first = random_range(55);
+        inject_word(bank, set, WORD_VECTOR, ways[1], first, 63);
+        isolated(x, 8, OP_READ_SHARED);
+        misses = (ways[1] - model.victim_pointer[bank] + 8) % 8 + 1;
+        for (int i = 0; i < misses; i++)
+          send(line(bank, set, 30 + i), 20 + i, OP_READ_SHARED);
+        wait_quiet();
+      end
+      csr_expect(REG_COARSE_COUNT, model.coarse_count, "fallbacks in every bank");
+      clear_registers();
     endtask
 
     // A clear of the error log meets a new error near the same core cycle, in
@@ -1477,6 +1710,7 @@ module snoop_filter_tb;
       bit [39:0] x;
 
       // Core reset alone in mid-traffic; valid stays high across the release
+      axi_ready_percent = 60;
       enable_banks(4'hf);
       x = line(2, 14, 6);
       isolated(x, 3, OP_READ_UNIQUE);
@@ -1637,6 +1871,19 @@ module snoop_filter_tb;
       core_reset_pulse(CORE_RESET_CYCLES);
       wait_cycles(2 * SWEEP_CYCLES);
       check_registers("even writes, core reset");
+
+      // A write response held through a core reset keeps its value
+      axi_ready_percent = 0;
+      fork
+        csr_write(REG_COARSE_COUNT, 32'h0);
+        begin
+          wait (s_axi_bvalid);
+          wait_cycles(3);
+          core_reset_pulse(CORE_RESET_CYCLES);
+          wait_cycles(6);
+          axi_ready_percent = 60;
+        end
+      join
 
       // Held line after a core reset is broadcast
       enable_banks(4'hf);
