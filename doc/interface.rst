@@ -202,6 +202,11 @@ group of eight agents (region r holds agents 8r to 8r+7). An entry is exact
 when its vector lists agents one by one, and coarse when it lists whole
 regions. A is the requester below.
 
+A request hits when a way with a correctable tag word is valid and holds the
+line's tag. The block never writes the same tag into two ways of a set, but a
+corrupted row can hold such a pair, and the lowest matching way is then the hit
+way.
+
 Exact entries
 -------------
 
