@@ -1,0 +1,79 @@
+# ==============================================================================
+# flow.mk
+# Make rules for the ORFS stages of snoop_filter
+# ==============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_CONFIG   := $(abspath flow/config.mk)
+FLOW_WORK     := $(abspath build/flow)
+FLOW_CORES    ?= 8
+FLOW_CPUS     ?=
+FLOW_DONT_USE ?= build/cells/dont_use.txt
+
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/snoop_filter/base
+FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/snoop_filter/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+FLOW_ORFS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$$(tr '\n' ' ' < $(abspath $(FLOW_DONT_USE)))" \
+	$(FLOW_ARGS)
+
+.PHONY: synth floorplan place cts route final flow-check flow-picture flow-clean
+
+$(FLOW_DONT_USE): scripts/cell_list.py
+	python3 scripts/cell_list.py $(dir $@)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth: $(FLOW_DONT_USE)
+	$(FLOW_ORFS) synth
+
+floorplan: synth
+	$(FLOW_ORFS) floorplan
+
+place: floorplan
+	$(FLOW_ORFS) place
+	$(MAKE) --no-print-directory flow-check
+
+cts: place
+	$(FLOW_ORFS) cts
+
+route: cts
+	$(FLOW_ORFS) route
+
+final: route
+	$(FLOW_ORFS) finish
+
+# ------------------------------------------------------------------------------
+# Placed-design check and picture
+# ------------------------------------------------------------------------------
+
+FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+flow-check:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) \
+		RUN_LOG_NAME_STEM=3_6_check_placed CHECK_ODB=$(abspath $(FLOW_CHECK_ODB))
+
+FLOW_PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FLOW_PICTURE     ?= $(FLOW_WORK)/snoop_filter_placed.png
+FLOW_KIT_LEF      = $(FLOW_HOME)/platforms/asap7/lef
+
+flow-picture:
+	printf 'read_db %s\nwrite_def %s\n' $(abspath $(FLOW_PICTURE_ODB)) $(FLOW_WORK)/picture.def > $(FLOW_WORK)/picture.tcl
+	openroad -no_init -no_splash -exit $(FLOW_WORK)/picture.tcl > $(FLOW_WORK)/picture.log 2>&1
+	$${PYTHON_EXE:-python3} flow/picture.py $(FLOW_WORK)/picture.def $(abspath $(FLOW_PICTURE)) \
+		--lef $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef \
+		$(FLOW_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(FLOW_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(FLOW_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(FLOW_KIT_LEF)/fakeram7_256x256.lef \
+		$(FLOW_KIT_LEF)/fakeram_256x64.lef
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
