@@ -32,23 +32,35 @@ $(FLOW_DONT_USE): scripts/cell_list.py
 # ------------------------------------------------------------------------------
 
 synth: $(FLOW_DONT_USE)
+	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) synth
+	flow/stamp.sh $(FLOW_RESULTS) record synth
 
 floorplan: synth
+	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) floorplan
+	flow/stamp.sh $(FLOW_RESULTS) record floorplan
 
 place: floorplan
+	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) place
+	flow/stamp.sh $(FLOW_RESULTS) record place
 	$(MAKE) --no-print-directory flow-check
 
 cts: place
+	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) cts
+	flow/stamp.sh $(FLOW_RESULTS) record cts
 
 route: cts
+	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) route
+	flow/stamp.sh $(FLOW_RESULTS) record route
 
 final: route
+	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) finish
+	flow/stamp.sh $(FLOW_RESULTS) record final
 
 # ------------------------------------------------------------------------------
 # Placed-design check and picture

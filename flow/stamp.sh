@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# stamp.sh
+# Keep ORFS stage results by input content
+# ==============================================================================
+
+# ORFS decides by file dates, and a fresh checkout dates every source anew.
+# Each stage's results are kept while a hash of its inputs, and of those of
+# every earlier stage, is unchanged: they are then dated after the sources
+# and before anything that the run writes.
+# A changed hash removes that stage's results and all later ones.
+
+set -euo pipefail
+
+results=$1
+action=${2:-check}
+stage_name=${3:-}
+
+stages=(synth floorplan place cts route final)
+prefixes=(1_ 2_ 3_ 4_ 5_ 6_)
+
+inputs_synth="rtl/*.v constraints/flow.sdc flow/config.mk build/cells/dont_use.txt"
+inputs_floorplan="flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/pdn.tcl flow/scan_swap.tcl"
+inputs_place="flow/scan_stitch.tcl flow/supplies.tcl"
+inputs_cts="flow/post_cts.tcl"
+inputs_route=""
+inputs_final="flow/final_rc.tcl"
+
+cumulative=""
+stage_hash() {
+    local name=$1
+    local list_name="inputs_$name"
+    local files=""
+    [ -z "${!list_name}" ] || files=$(ls ${!list_name} 2>/dev/null || true)
+    cumulative=$( { echo "$cumulative"; [ -z "$files" ] || sha1sum $files; } | sha1sum | cut -c1-40)
+}
+
+mkdir -p "$results"
+now=$(date +%s)
+stale=0
+
+for index in "${!stages[@]}"; do
+    name=${stages[$index]}
+    prefix=${prefixes[$index]}
+    stage_hash "$name"
+    stamp=$results/.stamp_$name
+
+    if [ "$action" = record ]; then
+        if [ "$name" = "$stage_name" ]; then
+            echo "$cumulative" > "$stamp"
+            exit 0
+        fi
+        continue
+    fi
+
+    if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$cumulative" ]; then
+        find "$results" -maxdepth 1 -name "${prefix}*" -exec touch -d "@$((now - 6 + index))" {} +
+    else
+        stale=1
+        rm -f "$stamp"
+        find "$results" -maxdepth 1 -name "${prefix}*" -delete
+    fi
+done
