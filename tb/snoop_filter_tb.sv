@@ -1374,6 +1374,7 @@ module snoop_filter_tb;
       tag_fatal_in_every_way();
       coarse_in_every_bank();
       test_clear_race();
+      duplicate_tags_in_every_bank();
       check_registers("after errors");
     endtask
 
@@ -1493,6 +1494,66 @@ module snoop_filter_tb;
       end
       csr_expect(REG_COARSE_COUNT, model.coarse_count, "fallbacks in every bank");
       clear_registers();
+    endtask
+
+    // Turns the stored word of way higher into an exact copy of the word of
+    // way lower, flipping only the bits that differ.
+    task automatic copy_tag_word(int bank, int set, int lower, int higher);
+      bit [255:0] masks [5];
+      bit [38:0]  difference;
+      int         role;
+      int         position;
+      foreach (masks[i])
+        masks[i] = '0;
+      difference = model.tag_word(bank, set, lower) ^ model.tag_word(bank, set, higher);
+      for (int index = 0; index < 39; index++)
+        if (difference[index]) begin
+          tag_bit_place(higher, index, role, position);
+          masks[role][position] = ~masks[role][position];
+        end
+      foreach (masks[i])
+        if (masks[i] != 0) begin
+          sf_tb_pkg::inject(bank, i, set, masks[i]);
+          model.flip(bank, i, set, masks[i]);
+        end
+    endtask
+
+    // Two valid ways of a set holding one tag, as a corrupted row can. Every
+    // way has its own sharer, so a request served by the wrong way or by both
+    // shows in the snoop mask as well as in the way field.
+    task automatic duplicate_tags_in_every_bank();
+      int        pairs [3][2];
+      int        set;
+      int        lower;
+      int        higher;
+      int        status;
+      bit [31:0] data;
+      bit [39:0] x;
+      for (int bank = 0; bank < 4; bank++) begin
+        pairs = '{'{bank, 7}, '{6, 7}, '{bank, 6}};
+        foreach (pairs[p]) begin
+          set    = 200 + p;
+          lower  = pairs[p][0];
+          higher = pairs[p][1];
+          for (int way = 0; way < 8; way++)
+            send(line(bank, set, 1 + way), 7 * way + bank, OP_READ_SHARED);
+          wait_quiet();
+          x = line(bank, set, 1 + lower);
+          if (model.way_of(x) != lower || !model.way_valid(bank, set, higher))
+            fail($sformatf("bank %0d set %0d not filled in way order", bank, set));
+
+          copy_tag_word(bank, set, lower, higher);
+          data = model.tag_data(bank, set, higher, status);
+          if (status != 0 || !data[30] || data[29:0] != x[39:10])
+            fail($sformatf("bank %0d set %0d way %0d holds no clean copy of way %0d",
+                           bank, set, higher, lower));
+
+          isolated(x, 55, OP_READ_SHARED);
+          isolated(x, 55, OP_CLEAN_EVICT);
+          isolated(x, 54, OP_READ_UNIQUE);
+        end
+      end
+      expect_log(0, 0, 0, 0, 0, 0, "clean duplicate tags");
     endtask
 
     // A clear of the error log meets a new error near the same core cycle, in
