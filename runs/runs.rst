@@ -1,0 +1,32 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner with placement parasitics and ideal clocks until a clock tree
+is built. Cells are placed instances including taps and macros. A dash marks a
+figure that the run does not produce.
+
+.. table::
+
+   ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
+   Run         Commit      Stage         WNS (ps)  TNS (ns)    Hold viol  Overflow  DRC    Area (um2)   Cells
+   ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
+   synth-1     17e8c11     synthesis     --        --          --         --        --     49,391       72,465
+   place-1     17e8c11     detail place  -146.3    -694.0      185        0.194     --     51,503       79,018
+   synth-2     c1c8d75     synthesis     --        --          --         --        --     49,013       69,900
+   place-2     c1c8d75     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
+   place-3     cacc7e3     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
+   ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
+
+Function runs of ``signoff`` are given in the following table.
+
+==========  ========  ========================================  =============================================
+Run         Commit    Checks                                    Result
+==========  ========  ========================================  =============================================
+bench-1     c1c8d75   lock, design, bench                       PASS, req_per_cycle 1.0, latency 6, rmw 4,
+                                                                random 0.9936
+mutants-1   c1c8d75   mutants, coverage                         PASS, 26 of 30 and 20 of 20, four survivors
+mutants-2   778906e   mutants, coverage (default and seed 2)    PASS, 30 of 30 and 20 of 20 (seed 2: 28, 19)
+mutants-3   0b50d18   mutants, seed 2                           PASS, 29 of 30 and 19 of 20
+==========  ========  ========================================  =============================================
