@@ -17,6 +17,7 @@ figure that the run does not produce.
    synth-2     c1c8d75     synthesis     --        --          --         --        --     49,013       69,900
    place-2     c1c8d75     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
    place-3     cacc7e3     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
+   cts-1       cacc7e3     clock tree    -292      --          17,334     --        --     --           stopped
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
