@@ -36,7 +36,16 @@ stage_hash() {
 }
 
 mkdir -p "$results"
+
+# Results are dated a few seconds in the past and must still be newer than
+# every input, so wait while the newest input is that recent.
+all_inputs="$inputs_synth $inputs_floorplan $inputs_place $inputs_cts $inputs_route $inputs_final"
+newest=$(stat -c %Y $(ls $all_inputs 2>/dev/null) | sort -n | tail -n 1)
 now=$(date +%s)
+if [ "$now" -lt $((newest + 8)) ]; then
+    sleep $((newest + 8 - now))
+    now=$(date +%s)
+fi
 stale=0
 
 for index in "${!stages[@]}"; do

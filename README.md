@@ -54,8 +54,13 @@ Closed:
 
 Open:
 - Clock trees, routing, GDS and the full sign-off (`make signoff`) have not
-  run. Every item that `signoff` judges after placement is therefore open and
-  listed in `signoff/pending`.
+  completed. The first clock-tree run (cts-1) stopped in hold repair, because
+  the csr_clk tree arrived about 450 ps before the core tree; the fix is in
+  `flow/post_cts.tcl` and has not yet completed a run. No item that `signoff`
+  judges after placement has been run, so none is listed in `signoff/pending`
+  yet.
+- CI takes about an hour, most of it timing-driven global placement (about
+  32 minutes), against its 20-minute aim.
 - RTL freeze is not declared.
 - One mutant of the draw with `--seed 2` survives (`sf_csr.v`, a capture
   enable stuck at 1, run mutants-3); no proof of its equivalence was run.
