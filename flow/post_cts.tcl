@@ -52,14 +52,20 @@ proc add_csr_delay {count} {
 set gap [csr_clock_gap]
 puts "csr_clk gap to core_clk before balancing: [format %.1f $gap] ps"
 
-# One buffer first, to learn its delay, then the rest in one step
-if {$gap > 20.0} {
-  add_csr_delay 1
-  set step [expr {$gap - [set gap [csr_clock_gap]]}]
-  if {$step > 1.0 && $gap > $step / 2.0} {
-    add_csr_delay [expr {int(round($gap / $step))}]
-    set gap [csr_clock_gap]
+# Half the remaining gap at a time, from the delay that the last step gave,
+# so that the chain never overshoots the core tree.
+set step_delay 0.0
+set added 1
+set previous $gap
+for {set round 0} {$round < 12 && $gap > 15.0} {incr round} {
+  if {$step_delay > 1.0} {
+    set added [expr {max(1, int($gap / $step_delay / 2.0))}]
   }
+  add_csr_delay $added
+  set gap [csr_clock_gap]
+  set step_delay [expr {($previous - $gap) / $added}]
+  set previous $gap
+  puts "csr_clk chain: $added more buffers, gap [format %.1f $gap] ps"
 }
 puts "csr_clk gap to core_clk after balancing: [format %.1f $gap] ps"
 

@@ -64,9 +64,16 @@ for index in "${!stages[@]}"; do
 
     if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$cumulative" ]; then
         find "$results" -maxdepth 1 -name "${prefix}*" -exec touch -d "@$((now - 6 + index))" {} +
+        if [ "$name" = synth ]; then
+            # ORFS writes these ahead of synthesis and makes it depend on them
+            for early in clock_period.txt mem.json; do
+                [ ! -e "$results/$early" ] || touch -d "@$((now - 7))" "$results/$early"
+            done
+        fi
     else
         stale=1
         rm -f "$stamp"
         find "$results" -maxdepth 1 -name "${prefix}*" -delete
+        [ "$name" != synth ] || rm -f "$results/clock_period.txt" "$results/mem.json"
     fi
 done
