@@ -58,8 +58,10 @@ set step_delay 0.0
 set added 1
 set previous $gap
 for {set round 0} {$round < 12 && $gap > 15.0} {incr round} {
+  # The first buffer replaces the port's own drive and reads short, so no step
+  # is taken as less than a chain buffer's typical 20 ps.
   if {$step_delay > 1.0} {
-    set added [expr {max(1, int($gap / $step_delay / 2.0))}]
+    set added [expr {max(1, int($gap / max($step_delay, 20.0) / 2.0))}]
   }
   add_csr_delay $added
   set gap [csr_clock_gap]

@@ -30,4 +30,5 @@ bench-1     c1c8d75   lock, design, bench                       PASS, req_per_cy
 mutants-1   c1c8d75   mutants, coverage                         PASS, 26 of 30 and 20 of 20, four survivors
 mutants-2   778906e   mutants, coverage (default and seed 2)    PASS, 30 of 30 and 20 of 20 (seed 2: 28, 19)
 mutants-3   0b50d18   mutants, seed 2                           PASS, 29 of 30 and 19 of 20
+bench-2     0b50d18   lock, design, bench, mutants              PASS, 30 of 30 and 20 of 20, random 0.996
 ==========  ========  ========================================  =============================================

@@ -20,7 +20,7 @@ north strip.
 The following table gives each target of the specification against its
 measured figure and the run that measured it. The runs and their commits are
 listed in `runs/runs.rst`; the placement figures are those of place-3 (flow of
-commit cacc7e3, RTL of c1c8d75), and the bench figures of bench-1 (c1c8d75).
+commit cacc7e3, RTL of c1c8d75), and the bench figures of bench-1 (c1c8d75) and bench-2 (0b50d18).
 The block is not signed off.
 
 | Target | Limit | Measured | Run |
@@ -28,7 +28,7 @@ The block is not signed off.
 | Core clock, setup at placement (SS, 5% OCV, ideal clocks) | slack >= -55 ps at placement | +27.3 ps, TNS 0 | place-3 |
 | Core and CSR clocks, setup and hold after the tree, extracted | slack >= 0 | not yet measured | |
 | Throughput, workload | >= 1.0 request per cycle | 1.0 | bench-1, `test=workload` |
-| Throughput, random addresses | (figure only) | 0.9936 | bench-1, `test=random +seed=1` |
+| Throughput, random addresses | (figure only) | 0.996 | bench-2, `test=random +seed=1` |
 | Request to snoop | <= 7 cycles | 6 | bench-1, `test=latency` |
 | Same-set read to write-back | <= 6 cycles | 4 | bench-1, every run (`rmw_cycles`) |
 | SLVT share | <= 28% of standard cells | 13.72% synthesized, 10.19% placed | synth-2, place-2 |
