@@ -4,13 +4,15 @@ Runs
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner with placement parasitics and ideal clocks until a clock tree
-is built. Cells are placed instances including taps and macros. A dash marks a
+is built. Hold is the number of endpoints that miss hold, or the worst hold
+slack where a unit is given. Cells are placed instances including taps and
+macros. A dash marks a
 figure that the run does not produce.
 
 .. table::
 
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
-   Run         Commit      Stage         WNS (ps)  TNS (ns)    Hold viol  Overflow  DRC    Area (um2)   Cells
+   Run         Commit      Stage         WNS (ps)  TNS (ns)    Hold       Overflow  DRC    Area (um2)   Cells
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
    synth-1     17e8c11     synthesis     --        --          --         --        --     49,391       72,465
    place-1     17e8c11     detail place  -146.3    -694.0      185        0.194     --     51,503       79,018
@@ -18,6 +20,7 @@ figure that the run does not produce.
    place-2     c1c8d75     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
    place-3     cacc7e3     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
    cts-1       cacc7e3     clock tree    -292      --          17,334     --        --     --           stopped
+   cts-2       73e7885     clock tree    +1.3      0.0         -295 ps    --        --     --           --
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.

@@ -26,7 +26,7 @@ The block is not signed off.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at placement (SS, 5% OCV, ideal clocks) | slack >= -55 ps at placement | +27.3 ps, TNS 0 | place-3 |
-| Core and CSR clocks, setup and hold after the tree, extracted | slack >= 0 | not yet measured | |
+| Core and CSR clocks after the tree (placement parasitics) | slack >= 0 | setup +1.3 ps, hold -295 ps | cts-2 |
 | Throughput, workload | >= 1.0 request per cycle | 1.0 | bench-1, `test=workload` |
 | Throughput, random addresses | (figure only) | 0.996 | bench-2, `test=random +seed=1` |
 | Request to snoop | <= 7 cycles | 6 | bench-1, `test=latency` |
@@ -55,8 +55,10 @@ Closed:
 Open:
 - Clock trees, routing, GDS and the full sign-off (`make signoff`) have not
   completed. The first clock-tree run (cts-1) stopped in hold repair, because
-  the csr_clk tree arrived about 450 ps before the core tree; the fix is in
-  `flow/post_cts.tcl` and has not yet completed a run. No item that `signoff`
+  the csr_clk tree arrived about 450 ps before the core tree. The second
+  (cts-2) balanced csr_clk with a buffer chain and met setup (+1.3 ps), but
+  hold stays at -295 ps: the stock tree leaves the gated branches and the
+  SRAM clock pins unbalanced. Routing has not started. No item that `signoff`
   judges after placement has been run, so none is listed in `signoff/pending`
   yet.
 - CI takes about an hour, most of it timing-driven global placement (about
