@@ -58,7 +58,7 @@ and at most three requests in the bank (the bank credits). One rule fires per
 and the register write that acts (enable, disable or none). A request arrives
 at E0 and can issue at E1. The read is issued at R, and stages T, V and U
 follow without a stall. The row is written at R+4 through the same port. The
-issue rule is the plan's: the head of the queue issues when no request was
+issue rule is the specification's: the head of the queue issues when no request was
 issued at R-4 and, with the same-set hold, no request of its set was issued
 at R-1 to R-3. The sweep writes one zero row per edge after every write in
 flight has landed, and requests wait in the queue during the sweep. Requests
