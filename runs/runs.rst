@@ -35,3 +35,12 @@ mutants-2   778906e   mutants, coverage (default and seed 2)    PASS, 30 of 30 a
 mutants-3   0b50d18   mutants, seed 2                           PASS, 29 of 30 and 19 of 20
 bench-2     0b50d18   lock, design, bench, mutants              PASS, 30 of 30 and 20 of 20, random 0.996
 ==========  ========  ========================================  =============================================
+
+The project's own checks are given in the following table.
+
+================  ========  ========================================  =============================================
+Run               Commit    Check                                     Result
+================  ========  ========================================  =============================================
+own-1             17e8c11   tests/run_own_checks.sh                   24 passed, 0 failed, bad inputs fail as meant
+check-placed-1    cacc7e3   flow/check_placed.tcl, good and broken    PASS on the placed design, FAIL on the broken
+================  ========  ========================================  =============================================

@@ -61,6 +61,8 @@ Open:
   SRAM clock pins unbalanced. Routing has not started. No item that `signoff`
   judges after placement has been run, so none is listed in `signoff/pending`
   yet.
+- Scan chains 0 and 1 end about 200 um from their `scan_out` pins
+  (run check-placed-1).
 - CI takes about an hour, most of it timing-driven global placement (about
   32 minutes), against its 20-minute aim.
 - RTL freeze is not declared.
