@@ -84,10 +84,10 @@ set_output_delay {*}$core_edge -max 500 $snoop_out
 set_output_delay {*}$core_edge -min   0 $snoop_out
 
 # Scan
-# Chain 15 holds the CSR flops, but every scan port is timed on core_clk,
-# because csr_clk is built to the same insertion delay and shares its edges.
-set scan_in  [get_ports scan_* -filter "direction == input"]
-set scan_out [get_ports scan_* -filter "direction == output"]
+# Chains 0 to 14 hold core_clk flops. Chain 15 holds the CSR flops and is
+# timed under csr_clk interfaces below.
+set scan_in  [get_ports scan_in* -filter "full_name !~ *15*"]
+set scan_out [get_ports scan_out* -filter "full_name !~ *15*"]
 set_input_delay  {*}$core_edge -max 555.5 $scan_in
 set_input_delay  {*}$core_edge -min     0 $scan_in
 set_output_delay {*}$core_edge -max 555.5 $scan_out
@@ -117,6 +117,14 @@ set_input_delay  {*}$csr_edge -max 1000 $axi_in
 set_input_delay  {*}$csr_edge -min    0 $axi_in
 set_output_delay {*}$csr_edge -max 1000 $axi_out
 set_output_delay {*}$csr_edge -min    0 $axi_out
+
+# CSR scan chain
+set csr_scan_in  [get_ports {scan_in[15]}]
+set csr_scan_out [get_ports {scan_out[15]}]
+set_input_delay  {*}$csr_edge -max 555.5 $csr_scan_in
+set_input_delay  {*}$csr_edge -min     0 $csr_scan_in
+set_output_delay {*}$csr_edge -max 555.5 $csr_scan_out
+set_output_delay {*}$csr_edge -min     0 $csr_scan_out
 
 # CSR reset
 # csr_rst_n is asynchronous, so its delay is 0 and its bound is the

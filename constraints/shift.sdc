@@ -63,10 +63,9 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
 # Request, response, snoop and scan
-# Chain 15 holds the CSR flops, but the scan ports are timed on core_clk,
-# because csr_clk is built to the same insertion delay and shares its edges.
-set core_in  [get_ports {req_* rsp_* snp_* scan_*} -filter "direction == input"]
-set core_out [get_ports {req_* rsp_* snp_* scan_*} -filter "direction == output"]
+# Chain 15 holds the CSR flops and is timed under csr_clk interfaces below.
+set core_in  [get_ports {req_* rsp_* snp_* scan_en scan_in*} -filter "direction == input && full_name !~ scan_in?15?"]
+set core_out [get_ports {req_* rsp_* snp_* scan_out*} -filter "direction == output && full_name !~ scan_out?15?"]
 set_input_delay  {*}$core_edge -max 3000 $core_in
 set_input_delay  {*}$core_edge -min    0 $core_in
 set_output_delay {*}$core_edge -max 3000 $core_out
@@ -83,9 +82,9 @@ set_input_delay  {*}$core_edge 0 [get_ports core_rst_n]
 
 set csr_edge [at_mean_arrival csr_clk]
 
-# AXI4-Lite
-set axi_in  [get_ports s_axi_* -filter "direction == input"]
-set axi_out [get_ports s_axi_* -filter "direction == output"]
+# AXI4-Lite and CSR scan chain
+set axi_in  [get_ports {s_axi_* scan_in[15]} -filter "direction == input"]
+set axi_out [get_ports {s_axi_* scan_out[15]} -filter "direction == output"]
 set_input_delay  {*}$csr_edge -max 3000 $axi_in
 set_input_delay  {*}$csr_edge -min    0 $axi_in
 set_output_delay {*}$csr_edge -max 3000 $axi_out

@@ -505,10 +505,21 @@ Clock tree
 The ``core_clk`` tree runs from its west pin along the north strip and down
 each bank channel. Clock gates sit per pipeline stage, per queue entry and on
 the request register, 81 in all at an ``EGRESS_DEPTH`` of 10, so idle banks
-and empty queue entries draw no clock power. The SRAM clock pins are tapped
-earlier in the tree than the flops of their bank. Read data then arrive earlier in stage T, and the SRAM inputs,
-launched on the later clock, meet the 50 ps hold that the macros ask on each
-input without buffers.
+and empty queue entries draw no clock power. The tree builder is asked to
+balance levels across the clock gates, because every gated branch is one gate
+deeper than the ungated flops.
+
+The SRAM clock pins are taken off the tree before it is built and hung on it
+afterwards. Each bank's five pins are driven by one ``BUFx12`` in the bank
+channel, fed from the ungated tree net whose arrival puts the pins 80 ps
+ahead of the bank's mean flop arrival at the slow corner, with ``BUFx4``
+delay buffers in front of the tap to make up the rest. Read data then arrive
+80 ps earlier in stage T, and the SRAM inputs, launched on the later clock,
+gain the same 80 ps against the 50 ps hold that the macros ask on every
+input. Address, enable and write data to the SRAMs lose those 80 ps of setup.
+Clock buffers are LVT, and the buffers that the builder adds on long clock
+wires are swapped to their LVT versions. Tree and repair estimate clock wires
+on M5, since the tree is routed on M4 and above.
 
 The ``csr_clk`` tree is local to the registers. It is built to the insertion
 delay of the core tree at the register unit, expected near 300 ps, so the

@@ -94,8 +94,12 @@ export TNS_END_PERCENT         =  100
 # Clock tree
 # ==============================================================================
 
-export CTS_BUF_LIST            =  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_BUF_DISTANCE        =  60
+# Gated branches sit one clock gate deeper than the ungated flops, so the
+# builder is asked to balance levels across the gates.
+export CTS_ARGS                =  -sink_clustering_enable -repair_clock_nets \
+                                  -balance_levels -distance_between_buffers 60 \
+                                  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+export PRE_CTS_TCL             =  $(SF_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  =  1
 export POST_CTS_TCL            =  $(SF_FLOW)/post_cts.tcl
 export SF_SDC                  =  $(SDC_FILE)
@@ -105,6 +109,7 @@ export SF_SDC                  =  $(SDC_FILE)
 # ==============================================================================
 
 export MIN_CLK_ROUTING_LAYER   =  M4
+export PRE_GLOBAL_ROUTE_TCL    =  $(SF_FLOW)/global_route.tcl
 # ASAP7 has no antenna rules.
 export SKIP_ANTENNA_REPAIR     =  1
 

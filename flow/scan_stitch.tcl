@@ -158,36 +158,64 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [lsort -real -decreasing -index 1 $csr_flops]
 
 # ------------------------------------------------------------------------------
+# Chain ends
+# ------------------------------------------------------------------------------
+
+# Each chain ends on the flop nearest its scan_out pin among all flops of its
+# clock, never on a possible synchronizer first stage. The northern bands hold
+# mostly queue flops far from the west edge, so an end taken from the band
+# alone would leave up to 200 um of wire before the pin. The end flop moves
+# from its band into the chain, which changes lengths by one at most.
+proc pin_centre {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ends {}
+for {set chain 0} {$chain <= $csr_chain} {incr chain} {
+  lassign [pin_centre "scan_out\[$chain\]"] pin_x pin_y
+  set pool [expr {$chain == $csr_chain ? $csr_flops : $core_flops}]
+  set best ""
+  set best_distance 0
+  foreach entry $pool {
+    lassign $entry flop x y
+    if {[dict exists $ends $flop]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {($best eq "" || $distance < $best_distance) && ![first_stage $flop]} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 932 "Scan chain $chain has no flop that may end it."
+  }
+  dict set ends $best $chain
+}
+
+set ordered {}
+for {set chain 0} {$chain <= $csr_chain} {incr chain} {
+  set flops {}
+  foreach entry [lindex $chains $chain] {
+    if {![dict exists $ends [lindex $entry 0]]} {
+      lappend flops [lindex $entry 0]
+    }
+  }
+  dict for {flop end_chain} $ends {
+    if {$end_chain == $chain} {
+      lappend flops $flop
+    }
+  }
+  lappend ordered $flops
+}
+
+# ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
 
 set chain 0
-foreach members $chains {
-  set flops [lmap entry $members {lindex $entry 0}]
-
-  # The chain ends on the flop nearest its scan_out pin, never on a possible
-  # synchronizer first stage.
-  set pin_term [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0]
-  set pin [lindex [$pin_term getBoxes] 0]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach entry $members {
-    lassign $entry flop x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {($best < 0 || $distance < $best_distance) && ![first_stage $flop]} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  if {$best < 0} {
-    utl::error FLW 932 "Scan chain $chain has no flop that may end it."
-  }
-  set flops [concat [lreplace $flops $best $best] [list [lindex $flops $best]]]
-
+foreach flops $ordered {
   set previous [port_input_net "scan_in\[$chain\]"]
   foreach flop $flops {
     set scan_input [$flop findITerm SI]

@@ -22,8 +22,8 @@ prefixes=(1_ 2_ 3_ 4_ 5_ 6_)
 inputs_synth="rtl/*.v constraints/flow.sdc flow/config.mk build/cells/dont_use.txt"
 inputs_floorplan="flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/pdn.tcl flow/scan_swap.tcl"
 inputs_place="flow/scan_stitch.tcl flow/supplies.tcl"
-inputs_cts="flow/post_cts.tcl"
-inputs_route=""
+inputs_cts="flow/pre_cts.tcl flow/post_cts.tcl"
+inputs_route="flow/global_route.tcl"
 inputs_final="flow/final_rc.tcl"
 
 cumulative=""
