@@ -3,7 +3,7 @@
 # Sign-off configuration of the snoop filter block
 # ============================================================================
 
-include = "signoff/snoop_filter.limits.toml"
+include = ["signoff/snoop_filter.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -55,6 +55,24 @@ modes  = ["func"]
 reason = "outside reset pins, each synchronized by two flops of its own clock"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+# Registers are word-aligned and at most four bits wide, so the byte offset,
+# the upper write data and the upper byte strobes are ignored by design.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]",
+          "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "AXI4-Lite byte offset and unused write data; the interface defines them as ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "only byte lane 0 holds register bits, so the upper strobes are ignored"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -68,5 +86,20 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # Power
 # ----------------------------------------------------------------------------
 
+# Feed points come from the bump map in power_sources.toml, which make
+# writes again from the built grid and sign-off compares.
 [power]
 workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/signoff_inputs/power_sources.toml"
+
+# ----------------------------------------------------------------------------
+# Goals of the specification outside the lock
+# ----------------------------------------------------------------------------
+
+# Same-set read to its write-back, over every bench run
+[[goal]]
+figure = "bench_max_rmw_cycles"
+max    = 6
