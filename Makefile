@@ -12,7 +12,7 @@ export TMPDIR ?= /tmp
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all handoff test ci bench mutants coverage early own-checks cell-checks final-check power-sources model signoff views clean
+.PHONY: all handoff test ci bench mutants coverage early own-checks cell-checks final-check power-sources scan-shift xcheck model signoff views clean
 
 all: handoff
 
@@ -60,6 +60,19 @@ cell-checks: final
 final-check: final
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
 
+# Scan shift through every chain, on the routed netlist once it exists
+SCAN_NETLIST   ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(FLOW_RESULTS)/3_place.odb)
+
+scan-shift:
+	tests/scan/scan_shift.sh $(SCAN_NETLIST)
+
+# Four-state simulation after reset: RTL, synthesized and routed netlists
+XCHECK_NETLISTS ?= $(FLOW_RESULTS)/1_2_yosys.v $(wildcard $(FLOW_RESULTS)/6_final.v)
+
+xcheck:
+	tests/xcheck/xcheck.sh rtl
+	for netlist in $(XCHECK_NETLISTS); do tests/xcheck/xcheck.sh $$netlist || exit 1; done
+
 # Bump feed points for the drop analysis, compared with the committed copy
 power-sources: floorplan
 	mkdir -p build/signoff_inputs
@@ -84,8 +97,20 @@ test ci:
 # Full sign-off from a clean checkout
 # ------------------------------------------------------------------------------
 
-signoff: final own-checks cell-checks final-check power-sources
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/snoop_filter
+# Every own script runs and reports even when another fails, and so does
+# signoff; the target fails if any of them did.
+OWN_SCRIPTS := own-checks cell-checks final-check scan-shift xcheck
+
+signoff: final power-sources
+	mkdir -p build/checks
+	rm -f build/checks/summary.txt
+	for target in $(OWN_SCRIPTS); do \
+		if $(MAKE) --no-print-directory $$target OWN_CHECKS_NETLISTS=1 > build/checks/$$target.log 2>&1; \
+		then echo "PASS  $$target" ; else echo "FAIL  $$target (build/checks/$$target.log)"; fi \
+		| tee -a build/checks/summary.txt; \
+	done
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/snoop_filter; \
+		verdict=$$?; ! grep -q '^FAIL' build/checks/summary.txt && [ $$verdict -eq 0 ]
 
 clean:
 	rm -rf build/*

@@ -43,6 +43,7 @@ step own-checks make own-checks
 # ------------------------------------------------------------------------------
 
 step place      make place
+step scan-shift make scan-shift
 step early      make early
 
 echo

@@ -165,4 +165,12 @@ D2    minor        ``EGRESS_DEPTH`` of 10 against the   None. The design is over
                    random traffic can fall below one    smallest depth that holds the        random run rate in the
                    request per cycle (0.996 in the      workload at one request per cycle    runs table
                    cycle model).                        for banks in turn.
+D3    minor        ``csr_rst_n`` low for one            None. The pulse is below the         bounded model check of
+                   ``csr_clk`` edge only, below the     minimum of four ``csr_clk`` cycles,  ``sf_csr`` (counterexample
+                   minimum. The synchronized reset      and two edges already avoid it. A    at 20 steps with one-edge
+                   clears the write flag and has        mutant of ``sf_csr`` that reloads    resets, none in 120 steps
+                   fallen again before the core sees    the write registers at every edge    with resets of two or
+                   the flag change, so the last         survives the ``--seed 2`` draw for   more edges); listed
+                   register write is repeated (a        this reason.                         weakness
+                   counter clear clears it again).
 ====  ===========  ===================================  ===================================  ==========================

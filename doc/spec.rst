@@ -570,11 +570,14 @@ Scan
 
 All flops are ``SDFH`` scan flops, which have a QN output only. There are 16
 chains: chains 0 to 14 hold the core flops and chain 15 the CSR flops, so no
-chain crosses clocks and no lockup latches are needed. With about 18,300 flops
-at first synthesis each core chain holds about 1,220, which take 12.2 us to
-load at 100 MHz. The
-chains are stitched by location after placement and end near the west edge at
-their scan pins. ``scan_out`` is tied to 0 in the RTL until stitching.
+chain crosses clocks and no lockup latches are needed. With 17,914 flops at
+``EGRESS_DEPTH`` 10, each core chain holds 1,190 or 1,191 and chain 15 holds
+52, so a load takes 11.9 us at 100 MHz. The chains are stitched by location
+after placement. Each chain ends on the flop of its clock nearest its
+``scan_out`` pin on the west edge. ``scan_out`` is tied to 0 in the RTL until
+stitching. After stitching it follows the chain's last flop, which has no
+reset, so ``scan_out`` is unknown in functional mode until that flop is
+written, and the top level must not read it there.
 
 Because each flop passes its scan input to QN, a chain inverts the shifted
 pattern once per flop. The shift simulation expects the pattern inverted at
@@ -599,7 +602,9 @@ and the script lists it by name with that reason. The script's don't-use list
 replaces the platform's default list, which would exclude the scan flops and
 clock gates that the design needs.
 
-Flops and clock buffers are LVT. Logic may use RVT, LVT and SLVT, and SLVT
+Flops and clock buffers are LVT as synthesized and built. Timing repair may
+size a flop to its RVT version (158 of 17,914 in run place-3), never to SLVT.
+Logic may use RVT, LVT and SLVT, and SLVT
 stays at or below 28% of standard-cell instances, with fill, tap and decap
 cells excluded. Timing repair uses SLVT only on paths that LVT cannot close.
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_own_checks.sh
-# Cell-list script and cell check on known cases
+# Own checks on their good and bad cases
 # ============================================================================
 
 set -u
@@ -32,6 +32,22 @@ expect_line() {
     local want=$1 label=$2 file=$3 line=$4
     if grep -qxF -- "$line" "$file" 2>/dev/null; then got=0; else got=1; fi
     expect "$want" "$label" test "$got" -eq 0
+}
+
+# Exit 1 with a given line in the output: a check that fails for the named fault
+expect_named() {
+    local label=$1 line=$2
+    shift 2
+    "$@" >"$log" 2>&1
+    local got=$?
+    if [ "$got" -eq 1 ] && grep -qF -- "$line" "$log"; then
+        passed=$((passed + 1))
+        echo "ok    $label (exit 1, $line)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $label: exit $got, expected 1 and \"$line\""
+        sed 's/^/      /' "$log"
+    fi
 }
 
 log=$(mktemp)
@@ -73,6 +89,34 @@ expect 1 "SLVT share above 28 %"      check $cases/cells_slvt_share.v
 expect 2 "truncated netlist"          check $cases/cells_unreadable.v
 expect 2 "missing netlist"            check $cases/cells_missing.v
 expect 2 "missing approved list"      "$python" scripts/check_cells.py --approved "$cells/none.txt" $cases/cells_clean.v
+
+# ----------------------------------------------------------------------------
+# Four-state check after reset
+# ----------------------------------------------------------------------------
+
+expect 0 "RTL outputs known after reset"   tests/xcheck/xcheck.sh rtl
+expect_named "credit count without reset"  "xcheck: FAIL, req_ready" \
+    tests/xcheck/xcheck.sh --patch $cases/xcheck_no_credit_reset.patch rtl
+expect 2 "xcheck of a missing netlist"     tests/xcheck/xcheck.sh build/missing_netlist.v
+expect 2 "scan shift of a missing database" tests/scan/scan_shift.sh build/missing_database.odb
+
+# ----------------------------------------------------------------------------
+# Netlists of the flow
+# ----------------------------------------------------------------------------
+
+# Each scan shift run builds the netlist in Verilator for about two minutes,
+# so these run only when asked for, after the flow has placed the design.
+results="${FLOW_RESULTS:-build/flow/results/asap7/snoop_filter/base}"
+if [ "${OWN_CHECKS_NETLISTS:-0}" = 1 ]; then
+    expect 0 "synthesized netlist outputs known after reset" tests/xcheck/xcheck.sh "$results/1_2_yosys.v"
+    expect 0 "scan shift on the placed database" tests/scan/scan_shift.sh "$results/3_place.odb"
+    expect_named "chain 6 with an SI on the wrong net" "scan-shift: FAIL, chain 6;" \
+        tests/scan/scan_shift.sh --case $cases/scan_si_wrong_net.tcl "$results/3_place.odb"
+    expect_named "chain 9 with a scan enable tied low" "scan-shift: FAIL, chain 9" \
+        tests/scan/scan_shift.sh --case $cases/scan_se_tied_low.tcl "$results/3_place.odb"
+else
+    echo "skip  netlist checks (OWN_CHECKS_NETLISTS=1 runs them)"
+fi
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
