@@ -145,27 +145,10 @@ foreach inst [$block getInsts] {
 # Chain order
 # ------------------------------------------------------------------------------
 
-# Core flops are cut into bands of equal count from north to south, and each
-# band runs from east to west, so that every chain ends at the west edge.
-set chains {}
-set core_flops [lsort -real -decreasing -index 2 $core_flops]
-set total [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [lsort -real -decreasing -index 1 [lrange $core_flops $first $last]]
-}
-lappend chains [lsort -real -decreasing -index 1 $csr_flops]
-
-# ------------------------------------------------------------------------------
-# Chain ends
-# ------------------------------------------------------------------------------
-
 # Each chain ends on the flop nearest its scan_out pin among all flops of its
 # clock, never on a possible synchronizer first stage. The northern bands hold
 # mostly queue flops far from the west edge, so an end taken from the band
-# alone would leave up to 200 um of wire before the pin. The end flop moves
-# from its band into the chain, which changes lengths by one at most.
+# alone would leave up to 200 um of wire before the pin.
 proc pin_centre {name} {
   set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -194,14 +177,31 @@ for {set chain 0} {$chain <= $csr_chain} {incr chain} {
   dict set ends $best $chain
 }
 
+# The other core flops are cut into bands of equal count from north to south,
+# and each band runs from east to west towards its end flop, so that chain
+# lengths differ by one flop at most.
+set body {}
+foreach entry [lsort -real -decreasing -index 2 $core_flops] {
+  if {![dict exists $ends [lindex $entry 0]]} {
+    lappend body $entry
+  }
+}
+set total [llength $body]
 set ordered {}
 for {set chain 0} {$chain <= $csr_chain} {incr chain} {
-  set flops {}
-  foreach entry [lindex $chains $chain] {
-    if {![dict exists $ends [lindex $entry 0]]} {
-      lappend flops [lindex $entry 0]
+  if {$chain < $core_chains} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last  [expr {($chain + 1) * $total / $core_chains - 1}]
+    set members [lrange $body $first $last]
+  } else {
+    set members {}
+    foreach entry $csr_flops {
+      if {![dict exists $ends [lindex $entry 0]]} {
+        lappend members $entry
+      }
     }
   }
+  set flops [lmap entry [lsort -real -decreasing -index 1 $members] {lindex $entry 0}]
   dict for {flop end_chain} $ends {
     if {$end_chain == $chain} {
       lappend flops $flop
