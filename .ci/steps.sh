@@ -42,9 +42,15 @@ step own-checks make own-checks
 # Flow through placement, then constraints and taps
 # ------------------------------------------------------------------------------
 
-step place      make place
-step scan-shift make scan-shift
-step early      make early
+# CI places without timing-driven global placement, in a folder of its own,
+# because the timing-driven run takes over half an hour of the time budget.
+# It runs the same scripts, constraints and checks; make and make signoff
+# place timing-driven.
+ci_flow=(FLOW_WORK="$PWD/build/ci_flow" FLOW_ARGS=GPL_TIMING_DRIVEN=0)
+
+step place      make place "${ci_flow[@]}"
+step scan-shift make scan-shift "${ci_flow[@]}"
+step early      make early "${ci_flow[@]}"
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
