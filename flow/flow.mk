@@ -14,12 +14,16 @@ FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/snoop_filter/base
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/snoop_filter/base
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# ORFS's metrics reports after each stage are skipped: with the port budgets
+# referenced to register clock pins behind clock gates, they took over ten
+# minutes a stage, and the run records use their own reports and signoff's.
 FLOW_ORFS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$$(tr '\n' ' ' < $(abspath $(FLOW_DONT_USE)))" \
+	SKIP_REPORT_METRICS=1 \
 	$(FLOW_ARGS)
 
 .PHONY: synth floorplan place cts route final flow-check flow-picture flow-clean
