@@ -36,6 +36,7 @@ step() {
 
 step bench      make bench
 step mutants    make mutants
+step coverage   make coverage
 step own-checks make own-checks
 
 # ------------------------------------------------------------------------------

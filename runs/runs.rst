@@ -21,6 +21,8 @@ figure that the run does not produce.
    place-3     cacc7e3     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
    cts-1       cacc7e3     clock tree    -292      --          17,334     --        --     --           stopped
    cts-2       73e7885     clock tree    +1.3      0.0         -295 ps    --        --     --           --
+   cts-3       9157e42     clock tree    +0.4      0.0         -36.9 ps   --        --     --           --
+   grt-3       9157e42     global route  +2.8      0.0         -10.4 ps   0         --     --           --
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
@@ -43,4 +45,8 @@ Run               Commit    Check                                     Result
 ================  ========  ========================================  =============================================
 own-1             17e8c11   tests/run_own_checks.sh                   24 passed, 0 failed, bad inputs fail as meant
 check-placed-1    cacc7e3   flow/check_placed.tcl, good and broken    PASS on the placed design, FAIL on the broken
+own-2             4d34ae4   scan shift, four-state check, own cases   32 passed, 0 failed: 16 chains shift on place-3,
+                                                                      RTL and netlists known after reset, bad cases fail
+gatesim-1         ad803d1   signoff gatesim on the synthesized        48 of 48 PASS (12 runs, 4 starts); the final
+                            netlist                                   netlist did not exist yet
 ================  ========  ========================================  =============================================
