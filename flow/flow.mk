@@ -91,5 +91,25 @@ flow-picture:
 		$(FLOW_KIT_LEF)/fakeram7_256x256.lef \
 		$(FLOW_KIT_LEF)/fakeram_256x64.lef
 
+# A globally routed database has no wires in its DEF, so FLOW_CONGESTION_GUIDES
+# must then name its route guides.
+FLOW_CONGESTION_ODB    ?= $(FLOW_RESULTS)/6_final.odb
+FLOW_CONGESTION        ?= $(FLOW_WORK)/snoop_filter_congestion.png
+FLOW_CONGESTION_GUIDES ?=
+
+.PHONY: flow-congestion
+
+flow-congestion:
+	printf 'read_db %s\nwrite_def %s\n' $(abspath $(FLOW_CONGESTION_ODB)) $(FLOW_WORK)/congestion.def > $(FLOW_WORK)/congestion.tcl
+	openroad -no_init -no_splash -exit $(FLOW_WORK)/congestion.tcl > $(FLOW_WORK)/congestion.log 2>&1
+	$${PYTHON_EXE:-python3} flow/congestion.py $(FLOW_WORK)/congestion.def $(abspath $(FLOW_CONGESTION)) \
+		--lef $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef \
+		$(FLOW_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(FLOW_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(FLOW_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(FLOW_KIT_LEF)/fakeram7_256x256.lef \
+		$(FLOW_KIT_LEF)/fakeram_256x64.lef \
+		$(if $(FLOW_CONGESTION_GUIDES),--guides $(abspath $(FLOW_CONGESTION_GUIDES)))
+
 flow-clean:
 	rm -rf $(FLOW_WORK)
