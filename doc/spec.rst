@@ -453,7 +453,13 @@ Bank column width              33.25 + 40 + 33.25                               
 Outline width                  15 + 4 x 106.5                                         441 um
 Outline height                 168 + 52                                               220 um
 Starting utilization           51,234 / (441 x 220)                                   52.8%
+Die with a 1.08 um margin      (441 + 2 x 1.08) x (220 + 2 x 1.08)                    443.16 x 222.16 um
+Die area                       443.16 x 222.16                                        98,452 um\ :sup:`2`
 =============================  =====================================================  ===================
+
+The die of 443.16 by 222.16 um (98,452 um\ :sup:`2`) is the outline that the
+53% starting utilization gives. From RTL freeze it is a goal of the
+specification on ``die_area_um2``, at most 98,452 um\ :sup:`2`.
 
 Macros
 ------

@@ -103,3 +103,8 @@ built     = "build/signoff_inputs/power_sources.toml"
 [[goal]]
 figure = "bench_max_rmw_cycles"
 max    = 6
+
+# Outline that the 53% starting utilization gives, from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max    = 98453
