@@ -11,7 +11,7 @@ registers in the interface (`doc/interface.rst`).
 
 ![Placed block](runs/place-2.png)
 
-The picture shows run place-2 (place-3 is the same placement): the four bank columns of macros along the south
+The picture shows run place-2: the four bank columns of macros along the south
 edge with their channels of logic, and the ingress and egress queues in the
 north strip.
 
@@ -19,14 +19,12 @@ north strip.
 
 The following table gives each target of the specification against its
 measured figure and the run that measured it. The runs and their commits are
-listed in `runs/runs.rst`; the placement figures are those of place-3 (flow of
-commit cacc7e3, RTL of c1c8d75), and the bench figures of bench-1 (c1c8d75) and bench-2 (0b50d18).
-The block is not signed off.
+listed in `runs/runs.rst`. The block is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at placement (SS, 5% OCV, ideal clocks) | slack >= -55 ps at placement | +27.3 ps, TNS 0 | place-3 |
-| Core and CSR clocks after the tree (placement parasitics) | slack >= 0 | setup +1.3 ps, hold -295 ps | cts-2 |
+| Clocks after the tree and global route (SS and FF, estimated parasitics) | slack >= 0 | setup +2.8 ps, hold -10.4 ps | grt-3 |
 | Throughput, workload | >= 1.0 request per cycle | 1.0 | bench-1, `test=workload` |
 | Throughput, random addresses | (figure only) | 0.996 | bench-2, `test=random +seed=1` |
 | Request to snoop | <= 7 cycles | 6 | bench-1, `test=latency` |
@@ -34,9 +32,11 @@ The block is not signed off.
 | SLVT share | <= 28% of standard cells | 13.72% synthesized, 10.19% placed | synth-2, place-2 |
 | Approved cells only | no other cell | PASS on the synthesized and placed netlists | synth-2, place-2 |
 | Cells (lock ceiling; planned 50,000) | <= 100,000 | 69,900 synthesized (17,914 flops), 76,441 placed | synth-2, place-3 |
-| Utilization at start | 53% | 52.7% (outline 443 x 222 um) | place-3 |
+| Utilization at start | 53% | 52.7% (die 443.16 x 222.16 um) | place-3 |
 | Mutants (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | mutants-2 |
 | Line and branch coverage | 90% | 98.8%, 98.2% | mutants-2 |
+| Gate-level simulation, synthesized netlist | every run from four starts | 48 of 48 | gatesim-1 |
+| Scan shift, four-state check after reset | own scripts | PASS on the placed netlist, RTL and synthesized netlist | own-2 |
 | Static IR drop | <= 3% per rail | not yet measured | |
 | DRC, LVS, routing | clean | not yet run | |
 
@@ -50,48 +50,61 @@ Closed:
   pass.
 - Cell list and cell check, constraints for both modes, and the flow through
   placement on the designed floorplan, with scan flops swapped and sixteen
-  chains stitched.
+  chains stitched, each ending within 53 um of the west edge.
+- The planned clock tree: SRAM clock pins hung 80 ps ahead of their bank's
+  flops, LVT clock cells, and the csr_clk tree matched to the core tree
+  (cts-3). Global routing has no overflow (grt-3).
+- The own scan shift simulation and four-state check, each shown failing on
+  a broken case (own-2).
 
 Open:
-- Clock trees, routing, GDS and the full sign-off (`make signoff`) have not
-  completed. The first clock-tree run (cts-1) stopped in hold repair, because
-  the csr_clk tree arrived about 450 ps before the core tree. The second
-  (cts-2) balanced csr_clk with a buffer chain and met setup (+1.3 ps), but
-  hold stays at -295 ps: the stock tree leaves the gated branches and the
-  SRAM clock pins unbalanced. Routing has not started. No item that `signoff`
-  judges after placement has been run, so none is listed in `signoff/pending`
-  yet.
-- Scan chains 0 and 1 end about 200 um from their `scan_out` pins
-  (run check-placed-1).
-- CI takes about an hour, most of it timing-driven global placement (about
-  32 minutes), against its 20-minute aim.
+- Detailed routing, GDS and the full sign-off (`make signoff`) have not
+  completed, so no item that `signoff` judges on the routed design is listed
+  in `signoff/pending` yet.
 - RTL freeze is not declared.
-- One mutant of the draw with `--seed 2` survives (`sf_csr.v`, a capture
-  enable stuck at 1, run mutants-3); no proof of its equivalence was run.
+- One mutant of the draw with `--seed 2` survives (`sf_csr.v`, write
+  registers reloaded at every edge). It shows only with a `csr_rst_n` pulse of
+  one `csr_clk` edge, below the specification's minimum (design review D3).
 - Known weaknesses are listed in the design review table
   (`doc/design_review.rst`), among them D1: the AXI slave can still accept a
   transfer in the first csr_clk cycle of a core reset, and answers it with
   SLVERR.
 
+## Sign-off
+
+`signoff run signoff/snoop_filter.toml` is the sign-off, and only SIGNOFF PASS
+signs the block off. Items that still fail stand in `signoff/pending`. The
+block is one level with no hardened partition, so no flat-timing script is
+needed. The project's own scripts cover what `signoff` does not judge: the
+approved-cell list and SLVT share on every netlist (`scripts/check_cells.py`),
+the scan shift through every chain (`tests/scan/`), the four-state check after
+reset (`tests/xcheck/`), and the floorplan, pin and scan targets on the placed
+and routed databases (`flow/check_placed.tcl`). The read-to-write-back bound
+is a goal on the bench's `rmw_cycles` figure in `signoff/snoop_filter.toml`.
+
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test command: bench, mutants, own checks, the flow through placement, the placed-design check and `signoff run --early` |
+| `make test` | The CI test command: bench, mutants, coverage, own checks, the flow through placement with the placed-design check, the scan shift and `signoff run --early` |
 | `make bench` | `signoff run signoff/snoop_filter.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the same for mutants and coverage |
 | `make model` | the two Murphi models with rumur (outside CI) |
-| `make synth`, `make floorplan`, `make place` | ORFS stages into `build/flow/`, a database after each |
+| `make synth` ... `make final` | ORFS stages into `build/flow/`, a database after each |
 | `make own-checks` | the project's own scripts on their test cases |
-| `make signoff` | the whole build and `signoff run` with every check |
+| `make scan-shift`, `make xcheck`, `make cell-checks` | scan shift, four-state check and approved-cell check on the built netlists |
+| `make signoff` | the whole build, every own script and `signoff run` with every check |
+| `make handoff` | the hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 
 `build/` may be a link to a folder outside the checkout. A stage is rebuilt
-by make when its inputs change.
+by make when its inputs change. CI places without timing-driven global
+placement, in `build/ci_flow`, to keep within its time; `make` and
+`make signoff` place timing-driven.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off, version
 1.6d), OpenROAD-flow-scripts with the asap7 platform, OpenROAD, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module,
-Python 3 and, for `make model` only, Debian's `rumur`. No other package is
-installed by the project.
+Python 3 and, for `make model` only, Debian's `rumur`. CI installs Debian's
+`iverilog` when it is missing. No other package is installed.
