@@ -3,10 +3,11 @@
 # Build, test and sign-off targets of snoop_filter
 # ==============================================================================
 
-SHELL    := /bin/bash
-CONFIG   := signoff/snoop_filter.toml
-SIGNOFF  ?= signoff
-JOBS     ?= 8
+SHELL         := /bin/bash
+CONFIG        := signoff/snoop_filter.toml
+SIGNOFF       ?= signoff
+SIGNOFF_ARGS  ?=
+JOBS          ?= 8
 export TMPDIR ?= /tmp
 
 include flow/flow.mk
@@ -109,7 +110,7 @@ signoff: final power-sources
 		then echo "PASS  $$target" ; else echo "FAIL  $$target (build/checks/$$target.log)"; fi \
 		| tee -a build/checks/summary.txt; \
 	done
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/snoop_filter; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/snoop_filter; \
 		verdict=$$?; ! grep -q '^FAIL' build/checks/summary.txt && [ $$verdict -eq 0 ]
 
 clean:
