@@ -98,20 +98,23 @@ test ci:
 # Full sign-off from a clean checkout
 # ------------------------------------------------------------------------------
 
-# Every own script runs and reports even when another fails, and so does
-# signoff; the target fails if any of them did.
+# signoff runs beside the own scripts, and every one of them reports even
+# when another fails; the target fails if any of them did.
 OWN_SCRIPTS := own-checks cell-checks final-check scan-shift xcheck
 
 signoff: final power-sources
 	mkdir -p build/checks
 	rm -f build/checks/summary.txt
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/snoop_filter \
+		> build/checks/signoff.log 2>&1 & signoff_pid=$$!; \
 	for target in $(OWN_SCRIPTS); do \
 		if $(MAKE) --no-print-directory $$target OWN_CHECKS_NETLISTS=1 > build/checks/$$target.log 2>&1; \
 		then echo "PASS  $$target" ; else echo "FAIL  $$target (build/checks/$$target.log)"; fi \
 		| tee -a build/checks/summary.txt; \
-	done
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/snoop_filter; \
-		verdict=$$?; ! grep -q '^FAIL' build/checks/summary.txt && [ $$verdict -eq 0 ]
+	done; \
+	wait $$signoff_pid; verdict=$$?; \
+	cat build/checks/signoff.log; \
+	! grep -q '^FAIL' build/checks/summary.txt && [ $$verdict -eq 0 ]
 
 clean:
 	rm -rf build/*
