@@ -571,6 +571,11 @@ M4 macro pins or M1, M2 rails           1.0%        6.3 mV
 Reserve                                 0.5%        3.2 mV
 ======================================  ==========  ==========
 
+The drop is analysed with the block fed at bump points rather than along the
+whole length of its M9 straps. The chip's bumps are taken as an array at a
+40 um pitch with VDD and VSS in a checkerboard, and each bump lands on the
+nearest M9 strap of its net, which gives 28 VDD and 27 VSS feed points.
+
 Scan
 ====
 
