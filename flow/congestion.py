@@ -11,6 +11,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from def_reader import load_options
+
 parser = argparse.ArgumentParser(description="Render the routing use of the signal layers to a PNG.")
 parser.add_argument("def_file")
 parser.add_argument("png")
@@ -101,23 +103,8 @@ for layer in arguments.layers:
 # Read
 # ------------------------------------------------------------------------------
 
-options = db.LoadLayoutOptions()
+options = load_options(arguments.lef)
 config = options.lefdef_config
-config.lef_files = arguments.lef
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK"
-config.produce_regions = False
-config.special_routing_suffix = ".SPNET"
-config.obstructions_suffix = ".OBS"
-config.lef_pins_suffix = ".PIN"
-config.pins_suffix = ".PIN"
-config.via_geometry_suffix = ".VIA"
-config.routing_datatype = 0
-config.special_routing_datatype = 10
-config.via_geometry_datatype = 20
-config.pins_datatype = 30
-config.lef_pins_datatype = 30
-config.obstructions_datatype = 40
 
 # The macros name a FOREIGN cell, and the reader would then leave out their
 # obstructions, which take the tracks over the macros away.

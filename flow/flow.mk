@@ -79,17 +79,15 @@ flow-check:
 FLOW_PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 FLOW_PICTURE     ?= $(FLOW_WORK)/snoop_filter_placed.png
 FLOW_KIT_LEF      = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_DEF_LEFS     = $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef \
+                    $(addprefix $(FLOW_KIT_LEF)/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
+                    $(FLOW_KIT_LEF)/fakeram7_256x256.lef $(FLOW_KIT_LEF)/fakeram_256x64.lef
 
 flow-picture:
 	printf 'read_db %s\nwrite_def %s\n' $(abspath $(FLOW_PICTURE_ODB)) $(FLOW_WORK)/picture.def > $(FLOW_WORK)/picture.tcl
 	openroad -no_init -no_splash -exit $(FLOW_WORK)/picture.tcl > $(FLOW_WORK)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} flow/picture.py $(FLOW_WORK)/picture.def $(abspath $(FLOW_PICTURE)) \
-		--lef $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef \
-		$(FLOW_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(FLOW_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-		$(FLOW_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-		$(FLOW_KIT_LEF)/fakeram7_256x256.lef \
-		$(FLOW_KIT_LEF)/fakeram_256x64.lef
+		--lef $(FLOW_DEF_LEFS)
 
 # A globally routed database has no wires in its DEF, so FLOW_CONGESTION_GUIDES
 # must then name its route guides.
@@ -103,12 +101,7 @@ flow-congestion:
 	printf 'read_db %s\nwrite_def %s\n' $(abspath $(FLOW_CONGESTION_ODB)) $(FLOW_WORK)/congestion.def > $(FLOW_WORK)/congestion.tcl
 	openroad -no_init -no_splash -exit $(FLOW_WORK)/congestion.tcl > $(FLOW_WORK)/congestion.log 2>&1
 	$${PYTHON_EXE:-python3} flow/congestion.py $(FLOW_WORK)/congestion.def $(abspath $(FLOW_CONGESTION)) \
-		--lef $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef \
-		$(FLOW_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(FLOW_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-		$(FLOW_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-		$(FLOW_KIT_LEF)/fakeram7_256x256.lef \
-		$(FLOW_KIT_LEF)/fakeram_256x64.lef \
+		--lef $(FLOW_DEF_LEFS) \
 		$(if $(FLOW_CONGESTION_GUIDES),--guides $(abspath $(FLOW_CONGESTION_GUIDES)))
 
 flow-clean:

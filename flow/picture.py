@@ -9,6 +9,8 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
+from def_reader import load_options
+
 parser = argparse.ArgumentParser(description="Render a DEF of the block to a PNG.")
 parser.add_argument("def_file")
 parser.add_argument("png")
@@ -20,23 +22,7 @@ arguments = parser.parse_args()
 # Read
 # ------------------------------------------------------------------------------
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = arguments.lef
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK"
-config.produce_regions = False
-config.special_routing_suffix = ".SPNET"
-config.obstructions_suffix = ".OBS"
-config.lef_pins_suffix = ".PIN"
-config.pins_suffix = ".PIN"
-config.via_geometry_suffix = ".VIA"
-config.routing_datatype = 0
-config.special_routing_datatype = 10
-config.via_geometry_datatype = 20
-config.pins_datatype = 30
-config.lef_pins_datatype = 30
-config.obstructions_datatype = 40
+options = load_options(arguments.lef)
 
 # ------------------------------------------------------------------------------
 # Layers
