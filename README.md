@@ -56,12 +56,19 @@ Closed:
   (cts-3). Global routing has no overflow (grt-3).
 - The own scan shift simulation and four-state check, each shown failing on
   a broken case (own-2).
+- RTL freeze. The RTL is frozen as it stands at commit c1c8d75, unchanged
+  since, because no run, review row or failing test has called for a change
+  (gate-level simulation of the synthesized netlist, the four-state check, the
+  scan shift and the clock-tree and routing runs). From here an RTL change
+  needs a reason from a report, a review or a failing test. The outline that
+  the 53% starting utilization gives, a die of 443.16 by 222.16 um
+  (98,452 um2, derived in the specification's Floorplan section), is a goal
+  on `die_area_um2` in `signoff/snoop_filter.toml`. CI runs coverage.
 
 Open:
 - Detailed routing, GDS and the full sign-off (`make signoff`) have not
   completed, so no item that `signoff` judges on the routed design is listed
   in `signoff/pending` yet.
-- RTL freeze is not declared.
 - One mutant of the draw with `--seed 2` survives (`sf_csr.v`, write
   registers reloaded at every edge). It shows only with a `csr_rst_n` pulse of
   one `csr_clk` edge, below the specification's minimum (design review D3).
