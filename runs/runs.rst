@@ -49,4 +49,8 @@ own-2             4d34ae4   scan shift, four-state check, own cases   32 passed,
                                                                       RTL and netlists known after reset, bad cases fail
 gatesim-1         ad803d1   signoff gatesim on the synthesized        48 of 48 PASS (12 runs, 4 starts); the final
                             netlist                                   netlist did not exist yet
+ci-1              166f0e1   .ci/run on a clean clone, empty HOME      6 passed, 1 failed: early sdc on chain 15's
+                                                                      port budgets (fixed in d114532)
+ci-2              94d0401   .ci/run on a clean clone, empty HOME      7 passed, 0 failed in 44.5 min at 6 threads,
+                                                                      placement 29 min beside a detailed route
 ================  ========  ========================================  =============================================
