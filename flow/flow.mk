@@ -26,7 +26,7 @@ FLOW_ORFS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) \
 	SKIP_REPORT_METRICS=1 \
 	$(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route final flow-check flow-picture flow-clean
+.PHONY: synth floorplan place cts grt route final flow-check flow-picture flow-clean
 
 $(FLOW_DONT_USE): scripts/cell_list.py
 	python3 scripts/cell_list.py $(dir $@)
@@ -56,7 +56,12 @@ cts: place
 	$(FLOW_ORFS) cts
 	flow/stamp.sh $(FLOW_RESULTS) record cts
 
-route: cts
+grt: cts
+	flow/stamp.sh $(FLOW_RESULTS)
+	$(FLOW_ORFS) grt
+	flow/stamp.sh $(FLOW_RESULTS) record grt
+
+route: grt
 	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) route
 	flow/stamp.sh $(FLOW_RESULTS) record route

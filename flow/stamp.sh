@@ -16,14 +16,15 @@ results=$1
 action=${2:-check}
 stage_name=${3:-}
 
-stages=(synth floorplan place cts route final)
-prefixes=(1_ 2_ 3_ 4_ 5_ 6_)
+stages=(synth floorplan place cts grt route final)
+patterns=("1_*" "2_*" "3_*" "4_*" "5_1_* route.guide" "5_2_* 5_3_* 5_route*" "6_*")
 
 inputs_synth="rtl/*.v constraints/flow.sdc flow/config.mk build/cells/dont_use.txt"
 inputs_floorplan="flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/pdn.tcl flow/scan_swap.tcl"
 inputs_place="flow/scan_stitch.tcl flow/supplies.tcl"
 inputs_cts="flow/pre_cts.tcl flow/post_cts.tcl"
-inputs_route="flow/global_route.tcl"
+inputs_grt="flow/global_route.tcl"
+inputs_route=""
 inputs_final="flow/final_rc.tcl"
 
 cumulative=""
@@ -39,7 +40,7 @@ mkdir -p "$results"
 
 # Results are dated a few seconds in the past and must still be newer than
 # every input, so wait while the newest input is that recent.
-all_inputs="$inputs_synth $inputs_floorplan $inputs_place $inputs_cts $inputs_route $inputs_final"
+all_inputs="$inputs_synth $inputs_floorplan $inputs_place $inputs_cts $inputs_grt $inputs_route $inputs_final"
 newest=$(stat -c %Y $(ls $all_inputs 2>/dev/null) | sort -n | tail -n 1)
 now=$(date +%s)
 if [ "$now" -lt $((newest + 8)) ]; then
@@ -48,9 +49,18 @@ if [ "$now" -lt $((newest + 8)) ]; then
 fi
 stale=0
 
+# Files of a stage by its name patterns
+stage_files() {
+    local expression=()
+    for pattern in $1; do
+        [ ${#expression[@]} -eq 0 ] || expression+=(-o)
+        expression+=(-name "$pattern")
+    done
+    find "$results" -maxdepth 1 \( "${expression[@]}" \)
+}
+
 for index in "${!stages[@]}"; do
     name=${stages[$index]}
-    prefix=${prefixes[$index]}
     stage_hash "$name"
     stamp=$results/.stamp_$name
 
@@ -63,17 +73,17 @@ for index in "${!stages[@]}"; do
     fi
 
     if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$cumulative" ]; then
-        find "$results" -maxdepth 1 -name "${prefix}*" -exec touch -d "@$((now - 6 + index))" {} +
+        stage_files "${patterns[$index]}" | xargs -r touch -d "@$((now - 7 + index))"
         if [ "$name" = synth ]; then
             # ORFS writes these ahead of synthesis and makes it depend on them
             for early in clock_period.txt mem.json; do
-                [ ! -e "$results/$early" ] || touch -d "@$((now - 7))" "$results/$early"
+                [ ! -e "$results/$early" ] || touch -d "@$((now - 8))" "$results/$early"
             done
         fi
     else
         stale=1
         rm -f "$stamp"
-        find "$results" -maxdepth 1 -name "${prefix}*" -delete
+        stage_files "${patterns[$index]}" | xargs -r rm -f
         [ "$name" != synth ] || rm -f "$results/clock_period.txt" "$results/mem.json"
     fi
 done
