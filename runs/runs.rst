@@ -23,6 +23,7 @@ figure that the run does not produce.
    cts-2       73e7885     clock tree    +1.3      0.0         -295 ps    --        --     --           --
    cts-3       9157e42     clock tree    +0.4      0.0         -36.9 ps   --        --     --           --
    grt-3       9157e42     global route  +2.8      0.0         -10.4 ps   0         --     --           --
+   route-1     0e68d72     global route  +0.3      0.0         +10.0 ps   0         --     13,355       95,203
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.

@@ -9,11 +9,11 @@ ASAP7 with the yield-approved cell list at 900 MHz, with 20 SRAM macros. The
 design is described in the specification (`doc/spec.rst`) and its ports and
 registers in the interface (`doc/interface.rst`).
 
-![Placed block](runs/place-2.png)
+![Placed block](runs/route-1.png)
 
-The picture shows run place-2: the four bank columns of macros along the south
-edge with their channels of logic, and the ingress and egress queues in the
-north strip.
+The picture shows run route-1 after the clock tree and global routing: the
+four bank columns of macros along the south edge with their channels of
+logic, and the ingress and egress queues in the north strip.
 
 ## Targets and results
 
@@ -24,14 +24,14 @@ listed in `runs/runs.rst`. The block is not signed off.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at placement (SS, 5% OCV, ideal clocks) | slack >= -55 ps at placement | +27.3 ps, TNS 0 | place-3 |
-| Clocks after the tree and global route (SS and FF, estimated parasitics) | slack >= 0 | setup +2.8 ps, hold -10.4 ps | grt-3 |
+| Clocks after the tree and global route (SS and FF, estimated parasitics) | slack >= 0 | setup +0.3 ps, hold +10.0 ps | route-1 |
 | Throughput, workload | >= 1.0 request per cycle | 1.0 | bench-1, `test=workload` |
 | Throughput, random addresses | (figure only) | 0.996 | bench-2, `test=random +seed=1` |
 | Request to snoop | <= 7 cycles | 6 | bench-1, `test=latency` |
 | Same-set read to write-back | <= 6 cycles | 4 | bench-1, every run (`rmw_cycles`) |
-| SLVT share | <= 28% of standard cells | 13.72% synthesized, 10.19% placed | synth-2, place-2 |
+| SLVT share | <= 28% of standard cells | 13.72% synthesized, 10.19% placed, 7.99% after global route | synth-2, place-2, route-1 |
 | Approved cells only | no other cell | PASS on the synthesized and placed netlists | synth-2, place-2 |
-| Cells (lock ceiling; planned 50,000) | <= 100,000 | 69,900 synthesized (17,914 flops), 76,441 placed | synth-2, place-3 |
+| Cells (lock ceiling; planned 50,000) | <= 100,000 | 69,900 synthesized (17,914 flops), 76,441 placed, 95,203 after hold repair | synth-2, place-3, route-1 |
 | Utilization at start | 53% | 52.7% (die 443.16 x 222.16 um) | place-3 |
 | Mutants (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | mutants-2 |
 | Line and branch coverage | 90% | 98.8%, 98.2% | mutants-2 |
@@ -53,7 +53,8 @@ Closed:
   chains stitched, each ending within 53 um of the west edge.
 - The planned clock tree: SRAM clock pins hung 80 ps ahead of their bank's
   flops, LVT clock cells, and the csr_clk tree matched to the core tree
-  (cts-3). Global routing has no overflow (grt-3).
+  (cts-3). A clean checkout was built through global routing with setup and
+  hold met on estimated parasitics and no overflow (route-1).
 - The own scan shift simulation and four-state check, each shown failing on
   a broken case (own-2).
 - RTL freeze. The RTL is frozen as it stands at commit c1c8d75, unchanged
@@ -68,7 +69,8 @@ Closed:
 Open:
 - Detailed routing, GDS and the full sign-off (`make signoff`) have not
   completed, so no item that `signoff` judges on the routed design is listed
-  in `signoff/pending` yet.
+  in `signoff/pending` yet. The detailed route's first iteration took 66
+  minutes at 8 threads and left 29,308 markers, most on M2 (route-1).
 - One mutant of the draw with `--seed 2` survives (`sf_csr.v`, write
   registers reloaded at every edge). It shows only with a `csr_rst_n` pulse of
   one `csr_clk` edge, below the specification's minimum (design review D3).
