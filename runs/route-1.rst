@@ -75,8 +75,8 @@ markers, most of them on M2::
 
 The second iteration had reached 10% after 7 minutes with no marker
 removed, when it was stopped. The M2 markers come from pin access in the
-dense bank channels, and a global route that keeps more of M2 free is being
-tried (route-2).
+dense bank channels. A global route that keeps more of M2 free was started
+and stopped before its detailed route, so it decided nothing.
 
 Unchecked
 =========
