@@ -74,7 +74,12 @@ markers, most of them on M2::
     eolKeepOut           0   7956      0   1388      0    622      0     81
 
 The second iteration had reached 10% after 7 minutes with no marker
-removed, when it was stopped. The M2 markers come from pin access in the
+removed, when it was stopped. A second start from the saved global route at
+14 threads, meant to stop after the first iteration for a sign-off run on a
+dirty route, repeated the first iteration in 50 minutes with the same 29,308
+markers. ``DETAILED_ROUTE_END_ITERATION = 1`` then went on into the second
+iteration, so the router's count includes iteration 0, and that run was
+stopped too. The M2 markers come from pin access in the
 dense bank channels. A global route that keeps more of M2 free was started
 and stopped before its detailed route, so it decided nothing.
 
