@@ -54,7 +54,8 @@ Closed:
 - The planned clock tree: SRAM clock pins hung 80 ps ahead of their bank's
   flops, LVT clock cells, and the csr_clk tree matched to the core tree
   (cts-3). A clean checkout was built through global routing with setup and
-  hold met on estimated parasitics and no overflow (route-1).
+  hold met on estimated parasitics and no overflow (route-1). Global routing
+  is a stage of its own, so detailed routing starts again from its database.
 - The own scan shift simulation and four-state check, each shown failing on
   a broken case (own-2).
 - RTL freeze. The RTL is frozen as it stands at commit c1c8d75, unchanged
@@ -71,6 +72,17 @@ Open:
   completed, so no item that `signoff` judges on the routed design is listed
   in `signoff/pending` yet. The detailed route's first iteration took 66
   minutes at 8 threads and left 29,308 markers, most on M2 (route-1).
+- Hold repair added 11,480 buffers, most of them on scan links between
+  flops of different gated branches, so the block holds 95,203 instances
+  against about 80,000 expected. The figures on the routed design (timing
+  with extracted parasitics, drop, DRC, LVS, power) are not yet measured.
+- The hand-off views (`make handoff`) were built only on an earlier
+  clock-tree database, and the own scan shift and four-state check have not
+  run on a routed netlist.
+- CI takes about 45 minutes against its 20-minute aim (run ci-2), with
+  placement about half of it.
+- Scan flops may be sized to RVT by repair (158 in place-3), which the
+  specification now allows, never to SLVT.
 - One mutant of the draw with `--seed 2` survives (`sf_csr.v`, write
   registers reloaded at every edge). It shows only with a `csr_rst_n` pulse of
   one `csr_clk` edge, below the specification's minimum (design review D3).
