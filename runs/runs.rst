@@ -54,4 +54,6 @@ ci-1              166f0e1   .ci/run on a clean clone, empty HOME      6 passed, 
                                                                       port budgets (fixed in d114532)
 ci-2              94d0401   .ci/run on a clean clone, empty HOME      7 passed, 0 failed in 44.5 min at 6 threads,
                                                                       placement 29 min beside a detailed route
+ci-3              66db3e5   .ci/run on a clean clone, empty HOME      7 passed, 0 failed in 42 min, placement 26 min
+                                                                      at 6 threads beside a detailed route
 ================  ========  ========================================  =============================================
