@@ -80,8 +80,22 @@ dirty route, repeated the first iteration in 50 minutes with the same 29,308
 markers. ``DETAILED_ROUTE_END_ITERATION = 1`` then went on into the second
 iteration, so the router's count includes iteration 0, and that run was
 stopped too. The M2 markers come from pin access in the
-dense bank channels. A global route that keeps more of M2 free was started
-and stopped before its detailed route, so it decided nothing.
+dense bank channels. A trial global route from the same tree database kept
+more of M2 free (adjustments of 0.5 on M2, 0.35 on M3 and 0.15 above, in
+place of 0.25 on all) and skipped the global-route repair, so it holds about
+2,700 fewer buffers. M2 demand fell from 309,238 to 246,246 tracks with no
+overflow, and the first detailed iteration left 24,632 markers in 34 minutes
+at 14 threads, against 29,308 in 50::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Recheck             27   4619      0   2834      0    745      0    141
+    Short                0   1696     51    531     18    417     56    285
+    eolKeepOut           0   6423      0    765      0    573      0    105
+
+The trial ran beside a CI run and stopped after its first iteration, so it
+says nothing of the final marker count. The flow's own global route is
+unchanged, because changing it costs the saved global route and its hour of
+repair.
 
 Unchecked
 =========
