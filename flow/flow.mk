@@ -26,6 +26,8 @@ FLOW_ORFS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) \
 	SKIP_REPORT_METRICS=1 \
 	$(FLOW_ARGS)
 
+include flow/route.mk
+
 .PHONY: synth floorplan place cts grt route final flow-check flow-picture flow-clean
 
 $(FLOW_DONT_USE): scripts/cell_list.py
@@ -63,7 +65,7 @@ grt: cts
 
 route: grt
 	flow/stamp.sh $(FLOW_RESULTS)
-	$(FLOW_ORFS) route
+	$(FLOW_ORFS) route DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_END_ITERATION)
 	flow/stamp.sh $(FLOW_RESULTS) record route
 
 final: route

@@ -24,7 +24,7 @@ inputs_floorplan="flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/pdn.t
 inputs_place="flow/scan_stitch.tcl flow/supplies.tcl"
 inputs_cts="flow/pre_cts.tcl flow/post_cts.tcl"
 inputs_grt="flow/global_route.tcl"
-inputs_route=""
+inputs_route="flow/route.mk"
 inputs_final="flow/final_rc.tcl"
 
 cumulative=""
