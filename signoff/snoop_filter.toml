@@ -72,6 +72,13 @@ what   = "unread_input"
 names  = ["s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "only byte lane 0 holds register bits, so the upper strobes are ignored"
 
+# The slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response
+# is always 0 (interface, CSR channel table).
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose low bit is 0"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
