@@ -38,6 +38,11 @@ stage_hash() {
 
 mkdir -p "$results"
 
+# ORFS makes the final report's log the target of that step, so a stage's
+# logs are dated with its results, or the report would run again.
+logs=${results/\/results\//\/logs\/}
+[ "$logs" != "$results" ] && [ -d "$logs" ] || logs=""
+
 # Results are dated a few seconds in the past and must still be newer than
 # every input, so wait while the newest input is that recent.
 all_inputs="$inputs_synth $inputs_floorplan $inputs_place $inputs_cts $inputs_grt $inputs_route $inputs_final"
@@ -56,7 +61,7 @@ stage_files() {
         [ ${#expression[@]} -eq 0 ] || expression+=(-o)
         expression+=(-name "$pattern")
     done
-    find "$results" -maxdepth 1 \( "${expression[@]}" \)
+    find "$results" ${logs:+"$logs"} -maxdepth 1 \( "${expression[@]}" \)
 }
 
 for index in "${!stages[@]}"; do
