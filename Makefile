@@ -99,7 +99,9 @@ test ci:
 # ------------------------------------------------------------------------------
 
 # signoff runs beside the own scripts, and every one of them reports even
-# when another fails; the target fails if any of them did.
+# when another fails; the target fails if any of them did. The own scripts
+# take the final stage as made (-o final): ORFS merges the GDS again at every
+# make of that stage, which would rewrite it while signoff reads it.
 OWN_SCRIPTS := own-checks cell-checks final-check scan-shift xcheck
 
 signoff: final power-sources
@@ -108,7 +110,7 @@ signoff: final power-sources
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/snoop_filter \
 		> build/checks/signoff.log 2>&1 & signoff_pid=$$!; \
 	for target in $(OWN_SCRIPTS); do \
-		if $(MAKE) --no-print-directory $$target OWN_CHECKS_NETLISTS=1 > build/checks/$$target.log 2>&1; \
+		if $(MAKE) --no-print-directory -o final $$target OWN_CHECKS_NETLISTS=1 > build/checks/$$target.log 2>&1; \
 		then echo "PASS  $$target" ; else echo "FAIL  $$target (build/checks/$$target.log)"; fi \
 		| tee -a build/checks/summary.txt; \
 	done; \
