@@ -139,7 +139,11 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "BLOCK"} {
     continue
   }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  # Fill and decap cells take what the placement leaves free, so the
+  # utilization of a routed database counts the cells before them.
+  if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
   if {![$inst isPlaced]} {
     incr unplaced
     continue
