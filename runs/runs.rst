@@ -24,6 +24,7 @@ figure that the run does not produce.
    cts-3       9157e42     clock tree    +0.4      0.0         -36.9 ps   --        --     --           --
    grt-3       9157e42     global route  +2.8      0.0         -10.4 ps   0         --     --           --
    route-1     0e68d72     global route  +0.3      0.0         +10.0 ps   0         --     13,355       95,203
+   signoff-1   9fc5b96     sign-off      -24.1     -0.639      -19.0 ps   --        12     13,632       95,203
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
@@ -37,6 +38,9 @@ mutants-1   c1c8d75   mutants, coverage                         PASS, 26 of 30 a
 mutants-2   778906e   mutants, coverage (default and seed 2)    PASS, 30 of 30 and 20 of 20 (seed 2: 28, 19)
 mutants-3   0b50d18   mutants, seed 2                           PASS, 29 of 30 and 19 of 20
 bench-2     0b50d18   lock, design, bench, mutants              PASS, 30 of 30 and 20 of 20, random 0.996
+signoff-1   9fc5b96   every check, both modes, three corners    FAIL: routing, ir, slack, clocks, electrical;
+                                                                gatesim 24 of 24 on the synthesized and final
+                                                                netlists; each failing item in signoff/pending
 ==========  ========  ========================================  =============================================
 
 The project's own checks are given in the following table.
@@ -56,4 +60,7 @@ ci-2              94d0401   .ci/run on a clean clone, empty HOME      7 passed, 
                                                                       placement 29 min beside a detailed route
 ci-3              66db3e5   .ci/run on a clean clone, empty HOME      7 passed, 0 failed in 42 min, placement 26 min
                                                                       at 6 threads beside a detailed route
+own-3             9fc5b96   make signoff's own scripts on signoff-1   4 passed, 1 failed: the routed-database check
+                                                                      counted fill cells (90.5%); 54.4% with them
+                                                                      left out (bd26bd5), all items PASS
 ================  ========  ========================================  =============================================
