@@ -35,6 +35,11 @@ File                             Content
 ``snoop_filter.sdc``             Functional constraints as sign-off reads them, written out
 ===============================  ==============================================================
 
+The views of run signoff-1 come from a block that is not signed off. It
+misses setup by 24.1 ps and hold by up to 19.0 ps inside the block, and the
+items still failing stand in ``signoff/pending``. These views serve the top
+level's floorplan and early timing. They do not serve its sign-off.
+
 Each timing model is written in a session with only its own corner loaded,
 from constraints without a driving cell on the inputs. The models contain the
 5% OCV derates and the 10% derate on the SRAMs' single typical view, so the top
