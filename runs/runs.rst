@@ -60,6 +60,8 @@ ci-2              94d0401   .ci/run on a clean clone, empty HOME      7 passed, 
                                                                       placement 29 min beside a detailed route
 ci-3              66db3e5   .ci/run on a clean clone, empty HOME      7 passed, 0 failed in 42 min, placement 26 min
                                                                       at 6 threads beside a detailed route
+ci-4              ad97ee4   .ci/run on a clean clone, empty HOME      7 passed, 0 failed in 45 min, placement 30 min
+                                                                      beside a scratch timing trial
 own-3             9fc5b96   make signoff's own scripts on signoff-1   4 passed, 1 failed: the routed-database check
                                                                       counted fill cells (90.5%); 54.4% with them
                                                                       left out (bd26bd5), all items PASS
