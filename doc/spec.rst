@@ -459,7 +459,8 @@ Die area                       443.16 x 222.16                                  
 
 The die of 443.16 by 222.16 um (98,452 um\ :sup:`2`) is the outline that the
 53% starting utilization gives. From RTL freeze it is a goal of the
-specification on ``die_area_um2``, at most 98,452 um\ :sup:`2`.
+specification on ``die_area_um2``, at most 98,453 um\ :sup:`2` (the die area
+rounded up), held in the locked limits.
 
 Macros
 ------

@@ -87,3 +87,11 @@ min = 1.0
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "bench_max_rmw_cycles"
+max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 98453

@@ -101,17 +101,3 @@ workload = "test=workload"
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built     = "build/signoff_inputs/power_sources.toml"
-
-# ----------------------------------------------------------------------------
-# Goals of the specification outside the lock
-# ----------------------------------------------------------------------------
-
-# Same-set read to its write-back, over every bench run
-[[goal]]
-figure = "bench_max_rmw_cycles"
-max    = 6
-
-# Outline that the 53% starting utilization gives, from RTL freeze on
-[[goal]]
-figure = "die_area_um2"
-max    = 98453

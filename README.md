@@ -82,7 +82,7 @@ Closed:
   needs a reason from a report, a review or a failing test. The outline that
   the 53% starting utilization gives, a die of 443.16 by 222.16 um
   (98,452 um2, derived in the specification's Floorplan section), is a goal
-  on `die_area_um2` in `signoff/snoop_filter.toml`. CI runs coverage.
+  on `die_area_um2` (at most 98,453 um2) in the locked limits. CI runs coverage.
 
 Open (each failing item stands in `signoff/pending` with its figure and cause):
 - Timing on extracted parasitics: setup -24.1 ps on 60 endpoints into
