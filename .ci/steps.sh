@@ -1,59 +1,96 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # steps.sh
-# CI steps with a pass and fail count
+# CI steps in two lanes with a pass and fail count
 # ==============================================================================
 
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
 
-passed=0
-failed=0
-failures=()
+# Thread counts are pinned so that a run repeats exactly: the function lane
+# and the flow lane together take 12 of the machine's 15 cores.
+function_jobs=4
+flow_cores=6
+started=$SECONDS
 
+# Each step writes its verdict and time to build/ci/NAME.result.
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
-    echo "== $name: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $((SECONDS - start))" > build/ci/$name.result
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 40 "$log" | sed 's/^/   | /'
+        echo "FAIL $((SECONDS - start))" > build/ci/$name.result
     fi
-    grep -E '^SIGNOFF ' "$log" | tail -n 1 | sed 's/^/   /'
 }
 
 # ------------------------------------------------------------------------------
-# Function and own checks
+# Function lane: bench, mutants, coverage, own checks
 # ------------------------------------------------------------------------------
 
-step bench      make bench
-step mutants    make mutants
-step coverage   make coverage
-step own-checks make own-checks
+function_lane() {
+    step bench      make bench JOBS=$function_jobs
+    step mutants    make mutants JOBS=$function_jobs
+    step coverage   make coverage JOBS=$function_jobs
+    step own-checks make own-checks
+}
 
 # ------------------------------------------------------------------------------
-# Flow through placement, then constraints and taps
+# Flow lane: placement, then scan shift beside constraints and taps
 # ------------------------------------------------------------------------------
 
 # CI places without timing-driven global placement, in a folder of its own,
 # because the timing-driven run takes over half an hour of the time budget.
 # It runs the same scripts, constraints and checks; make and make signoff
 # place timing-driven.
-ci_flow=(FLOW_WORK="$PWD/build/ci_flow" FLOW_ARGS=GPL_TIMING_DRIVEN=0)
+ci_flow=(FLOW_WORK="$PWD/build/ci_flow" FLOW_ARGS=GPL_TIMING_DRIVEN=0 FLOW_CORES=$flow_cores)
 
-step place      make place "${ci_flow[@]}"
-step scan-shift make scan-shift "${ci_flow[@]}"
-step early      make early "${ci_flow[@]}"
+flow_lane() {
+    step place make place "${ci_flow[@]}"
+    if grep -q '^pass' build/ci/place.result; then
+        step scan-shift make scan-shift "${ci_flow[@]}" &
+        step early      make early "${ci_flow[@]}" JOBS=$function_jobs &
+        wait
+    else
+        echo "FAIL 0 (placement failed)" > build/ci/scan-shift.result
+        echo "FAIL 0 (placement failed)" > build/ci/early.result
+    fi
+}
+
+# Both lanes read the approved-cell list, so it is made once before them.
+step cells make build/cells/dont_use.txt
+
+function_lane &
+flow_lane &
+wait
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+passed=0
+failed=0
+failures=()
+for name in cells bench mutants coverage own-checks place scan-shift early; do
+    verdict=FAIL seconds="?" rest="(no result)"
+    [ ! -f build/ci/$name.result ] || read -r verdict seconds rest < build/ci/$name.result
+    log=build/ci/$name.log
+    echo "== $name: $verdict ($seconds s) $rest"
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        [ ! -f "$log" ] || tail -n 40 "$log" | sed 's/^/   | /'
+    fi
+    [ ! -f "$log" ] || grep -E '^SIGNOFF ' "$log" | tail -n 1 | sed 's/^/   /'
+done
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - started)) s"
 [ "$failed" -eq 0 ]
