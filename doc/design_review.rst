@@ -151,14 +151,17 @@ table, in the same form.
 ====  ===========  ===================================  ===================================  ==========================
 ID    Severity     Failing case                         Fix                                  Covered by
 ====  ===========  ===================================  ===================================  ==========================
-D1    minor        A core reset starts while the AXI    None. Gating the readys by the core  resets run (core reset in
-                   readys are 1. The slave accepts a    reset would put a ``core_clk`` path  each cycle of a register
-                   transfer for up to two core cycles,  on an AXI output, with about 0.1 ns  transfer, SLVERR and no
-                   until the first ``csr_clk`` edge at  of budget from the odd core edge.    register change)
-                   which it sees the synchronized core  The transfer completes with SLVERR,
-                   reset, against the rule that no      read data 0, and changes no
-                   port accepts a transfer while the    register.
-                   logic behind it is in reset.
+D1    minor        A core reset starts while the AXI    Fixed. The slave takes the           resets run (core reset
+                   readys are 1. The slave accepts a    synchronized core reset and drops    starting in each core
+                   transfer for up to two core cycles,  its readys at the next ``csr_clk``   cycle around a write and a
+                   until the first ``csr_clk`` edge at  edge. The core logic takes the       read, both ``csr_clk``
+                   which it sees the synchronized core  reset two core cycles later, so the  phases, responses held or
+                   reset, against the rule that no      last transfer is accepted before     not; no transfer accepted
+                   port accepts a transfer while the    the core logic enters reset, in      in reset, SLVERR only for
+                   logic behind it is in reset.         both phases. A write accepted at     the write that meets it)
+                                                        the last edge is answered SLVERR.
+                                                        The minimum ``core_rst_n`` length
+                                                        grows from 4 to 5 cycles.
 
 D2    minor        ``EGRESS_DEPTH`` of 10 against the   None. The design is over its         workload run
                    12 of R1 for random addresses, so    planned size, and 10 is the          (``req_per_cycle`` = 1.0),

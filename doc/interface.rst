@@ -444,10 +444,11 @@ and ``s_axi_bvalid`` rises after it. A read issued after ``s_axi_bvalid`` has
 risen returns the written value. A read samples the registers at a
 ``csr_clk`` edge, so each 32-bit value is consistent.
 
-The slave handles one transaction at a time. While the core is in reset, a
-write or read is answered with SLVERR, and a read returns 0. In the core cycle
-in which a write takes effect, a new error capture or counter event wins over
-a clear by that write. A counter cleared in that cycle then holds the events of
+The slave handles one transaction at a time. It accepts no transfer while the
+core domain is in reset, and a transfer presented then waits until the core
+reset ends. A write that meets the core reset is answered SLVERR, as under
+Resets. In the core cycle in which a write takes effect, a new error capture
+or counter event wins over a clear by that write. A counter cleared in that cycle then holds the events of
 that cycle, and a cleared log holds the new error with overflow at 0.
 
 Resets
@@ -473,26 +474,30 @@ counted in edges of the reset's own clock that sample the input at 0.
 ===============  =========================  =========
 Reset            Minimum                    Time
 ===============  =========================  =========
-``core_rst_n``   4 ``core_clk`` cycles      4.44 ns
+``core_rst_n``   5 ``core_clk`` cycles      5.56 ns
 ``csr_rst_n``    4 ``csr_clk`` cycles       8.89 ns
 ===============  =========================  =========
 
-``req_ready`` is held at 0 during the core reset, and ``rsp_valid`` and
-``snp_valid`` fall. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-are held at 0 during the register reset, and ``s_axi_bvalid`` and
-``s_axi_rvalid`` fall. Neither reset alone causes a register write.
+The core domain is in reset from the fifth ``core_clk`` edge that samples
+``core_rst_n`` at 0 through the second edge that samples it at 1. In that time
+``req_ready`` is held at 0, and ``rsp_valid`` and ``snp_valid`` fall. Transfers
+at the first four edges take place as usual, and requests then accepted are
+dropped by the reset. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are held at 0 during the register reset, and
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall. Neither reset alone causes a
+register write.
 
-The AXI readys are registers of the ``csr_clk`` domain and are gated at the
-output only by the synchronized register reset. A path from a ``core_clk``
-flop to an AXI output would have about 0.1 ns, one core cycle from the odd
-``core_clk`` edge less the 1 ns output delay. The slave therefore stops
-accepting at the first ``csr_clk`` edge at which it sees the synchronized core
-reset, and holds its readys at 0 from that edge until the core reset ends. A
-transfer accepted at that edge, which comes at most two core cycles after the
-core reset takes effect, completes with SLVERR, returns read data 0 and
-changes no register. So does a transfer waiting on the core when the core
-reset starts. This is the only case in which a port accepts a transfer while
-the logic behind it is in reset.
+The AXI slave sees the core reset at the first ``csr_clk`` edge that is the
+third or a later edge of the reset, counted as above. That is the third edge
+or the fourth, by the phase of ``csr_clk``. A transfer can still be accepted
+at that edge, and from there the readys are held at 0 until the core domain
+has left reset. No AXI transfer is therefore accepted while the core domain is
+in reset. A register write acts at the ``core_clk`` edge after its handshake,
+so a write accepted at the fourth edge meets the reset. It changes no register
+and is answered SLVERR. A write accepted earlier acts and is answered as
+usual, and a read returns the registers as they were at the edge that
+accepted it. A write or read response that is waiting for the master when the
+core reset starts keeps its value.
 
 After the core reset, ``req_ready`` rises at most three core cycles after
 ``core_rst_n`` rises, and requests are answered UNTRACKED until software
@@ -546,6 +551,9 @@ Bank disabled                     Lookups already issued complete and write thei
                                   broadcast snoop.
 Core reset during traffic         Requests without a response are dropped. The first
                                   request after the reset is answered UNTRACKED.
+Core reset during a register      Accepted only before the core domain enters reset. A write
+transfer                          accepted at the last edge is answered SLVERR, as under
+                                  Resets. A transfer presented later waits for the release.
 Register reset during a transfer  The transfer is abandoned without response. The core
                                   registers keep their values.
 AXI write and read together       The write is served first. The read is accepted after the

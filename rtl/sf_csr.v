@@ -65,6 +65,8 @@ module sf_csr (
 
   // The core reset is sampled here at the csr_clk edge rather than gating the
   // readys directly, because a core_clk path to an AXI output has no budget.
+  // It arrives two core cycles ahead of the core logic's own reset, so no
+  // transfer is accepted once the core logic is in reset.
   always @(posedge clk) begin
     if (rst) begin
       write_accept   <= 1'b0;
@@ -159,7 +161,7 @@ module sf_csr (
       read_data   <= 32'd0;
       read_result <= OKAY;
     end else if (read_handshake) begin
-      if (core_rst | ~read_mapped) begin
+      if (~read_mapped) begin
         read_data   <= 32'd0;
         read_result <= SLVERR;
       end else begin

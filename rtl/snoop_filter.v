@@ -67,8 +67,20 @@ module snoop_filter #(
     .q   (csr_rst_sync_n)
   );
 
-  wire core_rst = ~core_rst_sync_n;
-  wire csr_rst  = ~csr_rst_sync_n;
+  wire core_rst_early = ~core_rst_sync_n;
+  wire csr_rst        = ~csr_rst_sync_n;
+
+  // Core reset order
+  // The AXI slave takes the synchronized core reset at once and the core logic
+  // two core cycles later, so the AXI readys have fallen at a csr_clk edge
+  // before the core logic enters reset, in either phase. Release is not delayed.
+  reg [1:0] core_rst_delay;
+
+  always @(posedge core_clk) begin
+    core_rst_delay <= {core_rst_delay[0], core_rst_early};
+  end
+
+  wire core_rst = core_rst_early & core_rst_delay[1];
 
   //--------------------------------------------------------------------------
   // Ingress
@@ -272,7 +284,7 @@ module snoop_filter #(
   sf_csr u_csr (
     .clk             (csr_clk),
     .rst             (csr_rst),
-    .core_rst        (core_rst),
+    .core_rst        (core_rst_early),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

@@ -118,7 +118,7 @@ module snoop_filter_tb;
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
-  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 5;
   localparam int CSR_RESET_CYCLES  = 4;
   localparam int SWEEP_CYCLES      = 256;
   localparam int LATENCY_LIMIT     = 7;
@@ -277,10 +277,10 @@ module snoop_filter_tb;
   int     csr_low_edges      = 0;
   int     csr_release_edges  = 0;
   bit     csr_blocked        = 1'b0;
-  int     core_blocked_csr_edges = 0;
   int     csr_resets_seen    = 0;
   longint first_accept_after_reset = -1;
   longint core_release_cycle = 0;
+  longint core_reset_start   = -1;
 
   bit         rsp_held = 1'b0;
   bit [89:0]  rsp_last = '0;
@@ -290,6 +290,10 @@ module snoop_filter_tb;
   int         axi_writes_open = 0;
   int         writes_since_csr_reset = 0;
   int         axi_reads_open  = 0;
+  longint     write_accept_cycle = -1;
+  bit         write_action_due      = 1'b0;
+  bit         write_action_in_reset = 1'b0;
+  longint     read_accept_cycle  = -1;
   bit         b_held = 1'b0;
   bit [1:0]   b_last = '0;
   bit         r_held = 1'b0;
@@ -300,13 +304,15 @@ module snoop_filter_tb;
     cycle++;
     core_cycle <= core_cycle + 1;
 
-    // Core reset window: the synchronizer takes two edges, so transfers are
-    // legal at the first two edges of the reset and forbidden after that
-    // until two edges past the release.
+    // Core reset window: the synchronizer takes two edges and the core
+    // logic's reset two more, so transfers are legal at the first four edges
+    // of the reset and forbidden after that until two edges past the release.
     if (!core_rst_n) begin
       core_low_edges++;
       core_release_edges = 0;
-      if (core_low_edges == 3) begin
+      if (core_low_edges == 1)
+        core_reset_start = cycle;
+      if (core_low_edges == 5) begin
         core_reset_done = 1'b1;
         model.core_reset();
         reset_epoch <= reset_epoch + 1;
@@ -324,7 +330,13 @@ module snoop_filter_tb;
       end
     end
     // Outputs are not judged before the first reset has acted
-    core_blocked = core_low_edges >= 3 || !core_reset_done;
+    core_blocked = core_low_edges >= 5 || !core_reset_done;
+
+    // A register write acts at the core edge after its handshake
+    if (write_action_due) begin
+      write_action_in_reset = core_blocked;
+      write_action_due      = 1'b0;
+    end
 
     if (core_blocked && core_reset_done) begin
       if (req_ready)
@@ -404,6 +416,8 @@ module snoop_filter_tb;
         writes_since_csr_reset = 0;
         axi_writes_open = 0;
         axi_reads_open  = 0;
+        write_action_due      = 1'b0;
+        write_action_in_reset = 1'b0;
         b_held = 1'b0;
         r_held = 1'b0;
       end
@@ -415,17 +429,19 @@ module snoop_filter_tb;
       end
     end
     csr_blocked = csr_low_edges >= 3 || !csr_reset_done;
-    core_blocked_csr_edges = core_blocked ? core_blocked_csr_edges + 1 : 0;
 
-    // The AXI readys take the core reset at the first csr_clk edge that
-    // sees it, so a transfer may still be accepted at that edge.
-    if (csr_reset_done && core_reset_done && (csr_blocked || core_blocked_csr_edges >= 2)) begin
+    // No AXI transfer is accepted while either domain is in reset
+    if (csr_reset_done && core_reset_done && (csr_blocked || core_blocked)) begin
       if (s_axi_awready)
-        fail($sformatf("s_axi_awready high while in reset (csr %0b core %0b)", csr_blocked, core_blocked_csr_edges >= 2));
+        fail($sformatf("s_axi_awready high while in reset (csr %0b core %0b)", csr_blocked, core_blocked));
       if (s_axi_wready)
-        fail($sformatf("s_axi_wready high while in reset (csr %0b core %0b)", csr_blocked, core_blocked_csr_edges >= 2));
+        fail($sformatf("s_axi_wready high while in reset (csr %0b core %0b)", csr_blocked, core_blocked));
       if (s_axi_arready)
-        fail($sformatf("s_axi_arready high while in reset (csr %0b core %0b)", csr_blocked, core_blocked_csr_edges >= 2));
+        fail($sformatf("s_axi_arready high while in reset (csr %0b core %0b)", csr_blocked, core_blocked));
+      if (!csr_blocked && s_axi_awvalid && s_axi_awready)
+        fail("AXI write accepted while the core logic is in reset");
+      if (!csr_blocked && s_axi_arvalid && s_axi_arready)
+        fail("AXI read accepted while the core logic is in reset");
     end
     if (csr_blocked && csr_reset_done) begin
       if (s_axi_bvalid)
@@ -444,14 +460,22 @@ module snoop_filter_tb;
     if (s_axi_awvalid && s_axi_awready) begin
       axi_writes_open++;
       writes_since_csr_reset++;
+      write_accept_cycle    = cycle;
+      write_action_due      = 1'b1;
+      write_action_in_reset = 1'b0;
     end
-    if (s_axi_arvalid && s_axi_arready)
+    if (s_axi_arvalid && s_axi_arready) begin
       axi_reads_open++;
+      read_accept_cycle = cycle;
+    end
     if (s_axi_bvalid && s_axi_bready) begin
       if (axi_writes_open == 0)
         fail("B response without an open write");
       else
         axi_writes_open--;
+      if (write_action_in_reset && s_axi_bresp !== RESP_SLVERR)
+        fail($sformatf("write accepted at cycle %0d met the core reset but was answered %02b",
+                       write_accept_cycle, s_axi_bresp));
     end
     if (s_axi_rvalid && s_axi_rready) begin
       if (axi_reads_open == 0)
@@ -1862,6 +1886,11 @@ module snoop_filter_tb;
         csr_expect(REG_CONTROL, 32'h0, "CTRL writable after a core reset");
       end
 
+      // Core reset against every state of a write and of a read
+      for (int kind = 0; kind < 2; kind++)
+        for (int held = 0; held < 2; held++)
+          core_reset_across_transfer(kind == 1, held == 1);
+
       // csr reset in each csr cycle of a register write
       for (int offset = 0; offset < 6; offset++) begin
         csr_write(REG_CONTROL, 32'h0);
@@ -1954,6 +1983,68 @@ module snoop_filter_tb;
       wait_cycles(6);
       isolated(x, 7, OP_READ_UNIQUE);
       check_registers("after resets");
+    endtask
+
+    // A core reset of minimum length starts in each core cycle around one
+    // register transfer, from before valid to a response held by the master.
+    // The transfer's csr_clk phase is fixed, so the start steps through both
+    // phases of csr_clk against core_clk.
+    task automatic core_reset_across_transfer(bit read, bit held);
+      bit [31:0] data;
+      bit [31:0] earlier_count;
+      bit [1:0]  response;
+      bit        completed;
+      longint    accepted;
+      longint    reset_start;
+
+      for (int start = 0; start < 26; start++) begin
+        for (int i = 0; i <= start % 3; i++)
+          send(line(i, 30 + start, 1), 6, OP_READ_SHARED);
+        wait_quiet();
+        earlier_count = model.broadcast_count;
+        axi_ready_percent = held ? 0 : 100;
+
+        csr_drive_point();
+        fork
+          begin
+            wait_cycles(8);
+            if (read)
+              axi_read(REG_BROADCAST_COUNT, data, response, completed);
+            else
+              axi_write(REG_BROADCAST_COUNT, 32'h0, 4'hf, response, completed);
+          end
+          begin
+            wait_cycles(start);
+            core_reset_pulse(CORE_RESET_CYCLES);
+          end
+          begin
+            wait_cycles(start + CORE_RESET_CYCLES + 12);
+            axi_ready_percent = 100;
+          end
+        join
+        wait_cycles(4);
+
+        reset_start = core_reset_start;
+        accepted    = read ? read_accept_cycle : write_accept_cycle;
+        if (!completed) begin
+          fail($sformatf("%0s with a core reset at step %0d not answered", read ? "read" : "write", start));
+        end else if (read) begin
+          if (response !== RESP_OKAY)
+            fail($sformatf("read with a core reset at step %0d answered %02b", start, response));
+          else if (accepted < reset_start + 4 && data !== earlier_count)
+            fail($sformatf("read accepted %0d cycles after the core reset started returned %0d, expected %0d",
+                           accepted - reset_start, data, earlier_count));
+          else if (accepted >= reset_start + 4 && data !== 0)
+            fail($sformatf("read accepted after the core reset returned %0d, expected 0", data));
+        end else begin
+          if (response !== (write_action_in_reset ? RESP_SLVERR : RESP_OKAY))
+            fail($sformatf("write accepted %0d cycles after the core reset started answered %02b",
+                           accepted - reset_start, response));
+          if (!write_action_in_reset)
+            model.broadcast_count = '0;
+        end
+      end
+      axi_ready_percent = 60;
     endtask
 
     // ========================================================================

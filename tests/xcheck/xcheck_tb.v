@@ -7,10 +7,11 @@
 
 module xcheck_tb;
 
-  localparam CORE_HALF    = 555;
-  localparam RESET_EDGES  = 4;
-  localparam WAIT_LIMIT   = 200;
-  localparam SIGNALS      = 15;
+  localparam CORE_HALF        = 555;
+  localparam CORE_RESET_EDGES = 5;
+  localparam CSR_RESET_EDGES  = 4;
+  localparam WAIT_LIMIT       = 200;
+  localparam SIGNALS          = 15;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -322,9 +323,9 @@ module xcheck_tb;
     // Both resets together, each for its minimum number of own edges
     while (core_rst_n === 1'b0 || csr_rst_n === 1'b0) begin
       @(negedge core_clk);
-      if (core_edges >= RESET_EDGES)
+      if (core_edges >= CORE_RESET_EDGES)
         core_rst_n = 1'b1;
-      if (csr_edges >= RESET_EDGES)
+      if (csr_edges >= CSR_RESET_EDGES)
         csr_rst_n = 1'b1;
     end
     checking = 1'b1;
