@@ -379,7 +379,7 @@ core edges. In that cycle a new error capture or counter event wins over a
 clear, so no event is lost. The write response follows once the copy has
 caught up. Reads sample the core-domain registers at a ``csr_clk`` edge.
 
-While either synchronized reset is active, the copy follows the flag and no
+While either domain's logic is in reset, the copy follows the flag and no
 write acts. A reset of one domain alone therefore cannot leave the flag and
 its copy different, which would otherwise cause a false write after the reset.
 
@@ -395,44 +395,71 @@ Resets
 
 Each clock domain has a reset of its own, synchronized by two flops of that
 clock. All registers use synchronous reset, because the ASAP7 scan flops have
-no reset pin, so each clock must run during its reset. Each ready output is
-gated by the synchronized reset of its domain, so no transfer is accepted in
-the first cycle of a reset, before a registered ready has fallen. The AXI
-readys are registers of the ``csr_clk`` domain and are gated at the output
-only by the synchronized register reset. The slave sees the core reset at the
-next ``csr_clk`` edge, because a path from a ``core_clk`` flop to an AXI
-output has only about 0.1 ns (one core cycle from the odd core edge, less the
-1 ns output delay). A transfer accepted at that edge completes with SLVERR and
-changes nothing (design review case D1). Flops behind clock gates hold payload
-only and need no reset. The valid bits and state that a reset must clear run
-on the ungated clock.
+no reset pin, so each clock must run during its reset and the assertion of a
+reset passes through its synchronizer as the release does. Each ready output
+is gated by the reset of the logic behind it, so no transfer is accepted in
+the first cycle of a reset, before a registered ready has fallen. Flops behind
+clock gates hold payload only and need no reset. The valid bits and state that
+a reset must clear run on the ungated clock.
+
+The AXI readys are registers of the ``csr_clk`` domain and are gated at the
+output only by the synchronized register reset, because a path from a
+``core_clk`` flop to an AXI output has only about 0.1 ns (one core cycle from
+the odd core edge, less the 1 ns output delay). The slave therefore sees the
+core reset at a ``csr_clk`` edge, one or two core cycles after the output of
+``u_core_reset_sync`` rises, by phase. So that no transfer is accepted while
+the core logic is in reset (design review case D1), the slave takes the core
+reset straight from the synchronizer output, and the core logic takes it two
+core cycles later through two delay flops. The release is not delayed, so the
+slave and the core logic leave the reset at the same edge.
+
+The assertion is given in the following table for both phases of ``csr_clk``.
+Edges are those of ``core_clk``, counted from the first edge that samples
+``core_rst_n`` at 0.
+
+====  ==========================================  ==========================================
+Edge  ``csr_clk`` edges at 1, 3 and 5             ``csr_clk`` edges at 2 and 4
+====  ==========================================  ==========================================
+1     First synchronizer stage takes the reset    First synchronizer stage takes the reset
+2     Synchronizer output rises                   Synchronizer output rises
+3     Last AXI transfer accepted, readys fall
+4     Write accepted at edge 3 acts               Last AXI transfer accepted, readys fall
+5     Core logic in reset                         Core logic in reset, write accepted at
+                                                  edge 4 does not act
+====  ==========================================  ==========================================
+
+A register write acts at the core edge after its handshake. A write accepted
+at edge 4 therefore meets the reset, changes nothing and completes with
+SLVERR. Every other accepted write acts and completes with OKAY, and the reset
+then clears the registers as usual. A read returns the registers as they were
+at the ``csr_clk`` edge that accepted it.
 
 A core reset alone clears the core domain and leaves the SRAM contents as they
 are. The banks come back disabled, so requests are answered UNTRACKED at once.
-A CSR transfer waiting on the core completes with SLVERR. A register reset
-alone idles the AXI slave and leaves the core registers as they are.
+A register reset alone idles the AXI slave and leaves the core registers as
+they are.
 
 A reset must stay asserted until it has taken effect in both domains. The
-minimum lengths follow from the synchronizer depth and from the time that the
-other domain needs to see the reset, as in the following table. Cycles are
-those of the reset's own clock.
+minimum lengths follow from the synchronizer depth, the delay of the core
+logic's reset and the time that the other domain needs to see the reset, as
+in the following table. Cycles are those of the reset's own clock.
 
 =================================================================  ===========  ===========
 Step                                                               core_rst_n   csr_rst_n
 =================================================================  ===========  ===========
 Two synchronizer stages                                            2            2
+Delay of the core logic's reset, in which the AXI readys fall      2            0
 Edge at which the domain's flops clear and its readys fall         1            1
-Next edge of the other domain, at which it sees the reset          1            1
-Minimum length                                                     4            4
+Next edge of the other domain, at which it sees the reset          0            1
+Minimum length                                                     5            4
 =================================================================  ===========  ===========
 
-For the core reset the last step is one core cycle, because a ``csr_clk`` edge
-comes at most one core cycle after the clearing edge. At that edge the CSR side
-stops accepting transfers and completes a waiting one with SLVERR. For the
-register reset it is one ``csr_clk`` cycle, within which the core domain sees
-the reset at its next edge and its copy of the write flag follows the cleared
-flag. The minimum lengths are 4.44 ns for ``core_rst_n`` and 8.89 ns for
-``csr_rst_n``.
+For the core reset the other domain needs no step of its own, because the
+slave sees the synchronized reset within the two delay cycles. For the
+register reset the last step is one ``csr_clk`` cycle, within which the core
+domain sees the reset at its next edge and its copy of the write flag follows
+the cleared flag. The minimum lengths are 5.56 ns for ``core_rst_n`` and
+8.89 ns for ``csr_rst_n``.
 
 Floorplan
 =========
@@ -448,10 +475,12 @@ Standard-cell area             17,000 flops x 0.365 (``SDFHx1``) + 35,000 cells 
                                x 0.17 um\ :sup:`2`
 Outline area at 53%            (39,134 + 12,100) / 0.53                               96,700 um\ :sup:`2`
 Rectangle at 2:1               square root of 96,700 / 2 = 220                        440 x 220 um
-Macro stack height             84 + 84 (vectors), 84 + 42 + 42 (tag A, B, coarse)     168 um
+Macro stack height             84 + 84 (vectors), 42 + 42 + 84 (coarse, tag B, A)     168 um
 Bank column width              33.25 + 40 + 33.25                                     106.5 um
 Outline width                  15 + 4 x 106.5                                         441 um
 Outline height                 168 + 52                                               220 um
+Stack with gaps                168 + 2 x 0.096 (coarse, tag B, tag A)                 168.192 um
+North strip                    220 - 168.192                                          51.808 um
 Starting utilization           51,234 / (441 x 220)                                   52.8%
 Die with a 1.08 um margin      (441 + 2 x 1.08) x (220 + 2 x 1.08)                    443.16 x 222.16 um
 Die area                       443.16 x 222.16                                        98,452 um\ :sup:`2`
@@ -467,10 +496,10 @@ Macros
 
 The macros form four bank columns against the south edge, bank 0 in the west.
 In each column the two vector macros stack on the west side in orientation MY,
-and tag A, tag B and the coarse macro stack on the east side in R0, from the
+and the coarse macro, tag B and tag A stack on the east side in R0, from the
 south. The macro pins lie on one long edge, so both stacks face a logic channel
-in the middle of the column, where the bank pipeline is placed. Tag B sits
-directly north of tag A, because way 6 spans both. Neighbouring columns meet
+in the middle of the column, where the bank pipeline is placed. Tag A sits
+directly north of tag B, because way 6 spans both. Neighbouring columns meet
 back to back, where no pins face each other.
 
 The channel is 40 um between macro edges. A 2 um halo on each side leaves 36
@@ -478,16 +507,44 @@ um for cells, or 6,048 um\ :sup:`2` per bank against about 2,500
 um\ :sup:`2` of bank logic (3,200 flops and about 8,000 gates), so the
 channels start near 41% density. The small macros are 16.53 um narrower than
 tag A and stand with their pins on the channel side. The pocket behind them,
-16.53 by 84 um, is a placement blockage.
+16.53 by 84.096 um, is a placement blockage.
+
+Stacked macros are set 0.096 um (two M4 pitches) apart, because abutted
+stacks break the M4 spacing rules at the upper macro's lowest pin. That pin,
+``rd_out[0]``, is an M4 pin 0.048 to 0.072 um above the macro's bottom edge on
+its channel side. The macro placer moves each macro by less than one pitch so
+that its M4 pins lie on the M4 tracks (pitch 0.048 um, offset 0.012 um), and
+the wire to the pin then runs on the pin's own track, 0.048 um above the upper
+macro's edge. The lower macro's M4 obstruction covers its whole outline, so it
+counts as wide metal. The rules that apply to that wire are given in the
+following table.
+
+==================================  ==========  ========================================
+M4 rule (technology LEF)            Spacing     Applies to the wire to the pin
+==================================  ==========  ========================================
+Minimum spacing                     0.024 um    narrow to narrow only
+End of line, within 0.04 um         0.024 um    wire end at the pin
+Convex corner                       0.040 um    lower macro's corner below the wire
+Wide metal (width above 0.025 um)   0.072 um    wire to the lower macro's obstruction
+==================================  ==========  ========================================
+
+The wide-metal spacing governs. Abutted, the wire is 0.048 um from the lower
+macro, so the gap must be at least 0.072 - 0.048 = 0.024 um. Because the placer
+snaps every macro to the track grid, the gap is a whole number of pitches. One
+pitch would leave 0.096 um, a margin of 0.024 um, and two pitches are used,
+which leave 0.144 um. The same gap keeps the 0.096 um supply rails at the
+facing edges of two macros at least 0.144 um apart. Each seam is covered by a
+placement blockage and the rows across it are cut, so no tap or filler is
+placed in it. The gaps come out of the north strip, and the die is unchanged.
 
 North strip and west channel
 ----------------------------
 
-The stacks leave a strip of 52 um along the north edge. The ingress sits under
-the request pins in the west, the response queue under the response pins and
-the snoop queue under the snoop pins in the east. Each bank sends 205 bits of
-response and snoop to the queues, 820 wires across the strip. Its 52 um height
-holds 1,083 M4 tracks and 812 M6 tracks, less the M6 straps. Bank 0's snoops
+The stacks leave a strip of 51.8 um along the north edge. The ingress sits
+under the request pins in the west, the response queue under the response pins
+and the snoop queue under the snoop pins in the east. Each bank sends 205 bits
+of response and snoop to the queues, 820 wires across the strip. Its 51.8 um
+height holds 1,079 M4 tracks and 809 M6 tracks, less the M6 straps. Bank 0's snoops
 travel about 300 um to the snoop queue, which is why the queue writes are
 registered in stage W and the port is driven from queue storage.
 
@@ -528,11 +585,39 @@ Clock buffers are LVT, and the buffers that the builder adds on long clock
 wires are swapped to their LVT versions. Tree and repair estimate clock wires
 on M5, since the tree is routed on M4 and above.
 
-The ``csr_clk`` tree is local to the registers. It is built to the insertion
-delay of the core tree at the register unit, expected near 300 ps, so the
-paths between the clocks need no hold buffers. A plain local tree of about
-70 ps would leave about -125 ps of hold on those paths (design review case
-R12). Both trees use LVT buffers.
+The flops of each reset synchronizer, found by the instance names
+``u_core_reset_sync*`` and ``u_csr_reset_sync*``, get a ``BUFx4`` leaf of
+their own beside them. The leaf is fed from the ungated tree net of their
+clock that brings them nearest the clock's mean register arrival at the slow
+corner, with delay buffers in front of it for the rest. Left to the builder,
+the first core-reset stage hung on an upper tree net whose other loads were
+leaf buffers up to 94 um away, and its clock pin saw 68.5 ps of slew at TT
+against the 60 ps limit.
+
+The ``csr_clk`` tree is local to the registers. A plain local tree of about
+70 ps would leave about -125 ps of hold on the paths between the clocks
+(design review case R12), so a chain of ``BUFx4`` buffers at the ``csr_clk``
+root delays the whole tree. The chain stops 60 ps short of the core tree's
+mean arrival as the placement estimate gives it at the slow corner. The
+estimate puts the long wires of the core tree too slow and the chain, which
+is nearly all cell delay, about right. A chain balanced to the estimated mean
+reached the ``csr_clk`` registers 54, 39 and 25 ps after the extracted core
+mean at SS, TT and FF, and the read data and write response missed hold by
+up to 10 ps. On the placement estimate, which the chain is balanced on,
+that chain had ended 5 ps short of the core mean at SS. Measured against
+the chain, the estimate makes the core tree 59 ps too slow at SS, 42 ps at TT
+and 33 ps at FF. The mean
+arrivals after global routing are given in the following table, in ps.
+
+===========================  ==========================  ==================
+Mean register arrival        Global-route estimate       Extracted
+                             SS / TT / FF                SS / TT / FF
+===========================  ==========================  ==================
+``core_clk``                 582 / 429 / 343             481 / 356 / 286
+``csr_clk``                  560 / 412 / 324             536 / 395 / 311
+===========================  ==========================  ==================
+
+Both trees use LVT buffers.
 
 Power grid
 ==========
@@ -546,36 +631,127 @@ M1, M2  Standard-cell rails along each row
 M4      Macro supply pins, joined to the M5 straps above each macro
 M5      Vertical straps over rows and macros
 M6      Horizontal straps
-M7      Short pieces at the crossings of M6 and M8 straps only
+M7      Vertical straps under the M9 straps, from M6 up to M8
 M8      Horizontal straps, power only
 M9      Vertical straps, power only, and the block's supply pins
 ======  ===============================================================
 
-M7 is kept for signals apart from the via stacks, since signals use M1 to M7
-and M8 and M9 carry power alone. The macros block M1 to M4 over their area,
-so the rails end at the halos and the macros draw their current through the
-M5 straps.
+M7 also carries signals, so its straps stay at the M9 pitch. M8 and M9 carry
+power alone, and M8 runs at the M6 pitch. The macros block M1 to M4 over their
+area, so the rails end at the halos and the macros draw their current through
+the M5 straps.
 
-The macros take 12 x 4 mW + 8 x 1.5 mW = 60 mW at full activity, and the
-standard cells are estimated at 15 mW until the workload run gives their
-activity. This is about 119 mA at 0.63 V, of which each bank column draws
-about 24 mA through its macros. The block is one level, so the whole limit of
-3% per rail (18.9 mV at 0.63 V) is spent inside it, measured from its M9
-pins. It is shared out as in the following table.
+The straps are given in the following table. Each pair holds one VDD and one
+VSS strap, and every crossing of two straps of one net carries a via array.
 
-======================================  ==========  ==========
-Part of the path                        Budget      Drop
-======================================  ==========  ==========
-M9 and M8 straps                        0.5%        3.2 mV
-Via stacks and M6, M5 straps            1.0%        6.3 mV
-M4 macro pins or M1, M2 rails           1.0%        6.3 mV
-Reserve                                 0.5%        3.2 mV
-======================================  ==========  ==========
+======  ==========  ==========  ==========  ==========  ===========================
+Layer   Width       Spacing     Pitch       Offset      Share of the layer per net
+======  ==========  ==========  ==========  ==========  ===========================
+M5      0.120 um    0.072 um    5.4 um      0.300 um    2.2%
+M6      0.288 um    0.096 um    5.4 um      0.513 um    5.3%
+M7      0.544 um    0.544 um    21.6 um     2.0 um      2.5%
+M8      1.6 um      1.1 um      5.4 um      4.0 um      30%
+M9      1.6 um      1.6 um      21.6 um     2.0 um      7.4%
+======  ==========  ==========  ==========  ==========  ===========================
+
+Supply current
+--------------
+
+The sign-off workload gives 132.7 mW at the typical corner: 6.67 mW in each
+256x256 macro, 4.09 mW in each 256x64 macro and 19.9 mW in the standard cells.
+The macro figures are above the 4 mW and 1.5 mW assumed at full activity, so
+the grid is sized for the workload. This is 190 mA at 0.70 V. The densest load
+is a 256x64 macro, 5.8 mA over 16.72 by 42 um or 8.3 uA/um\ :sup:`2`, against
+3.4 uA/um\ :sup:`2` under a 256x256 macro and 1.9 uA/um\ :sup:`2` over the
+block. The worst spot is therefore a coarse macro on the south edge, farthest
+from the bump rows.
+
+The block is one level, so the whole limit of 3% per rail is spent inside it,
+measured from the bump feeds. The drop is analysed at the typical corner,
+where 3% is 21.0 mV.
+
+Strap currents and drop
+-----------------------
+
+A strap that collects a current I evenly along a length L between two sinks
+drops I R / 8 at its middle, where R is the strap's resistance over L. The
+sheet resistances are the kit's, 0.463 ohm per square on M5, 0.380 on M6 and
+0.401 on M7 to M9. The following table applies this to the coarse macro, each
+strap taking the current of a band one pitch of its own wide. The densities
+are those at the strap's sink, because the kit gives no current-density limit
+and sign-off does not judge one.
+
+====================  ===============================  ==========  ==========  ============
+Part of the path      Current per strap                Run         Drop        Density
+====================  ===============================  ==========  ==========  ============
+M4 rail and via       0.105 mA per rail, 3 or 4 vias   5.4 um      0.5 mV      0.4 mA/um
+M5 strap              0.24 mA per segment              5.4 um      0.6 mV      1.0 mA/um
+M6 strap              0.97 mA per segment              21.6 um     3.5 mV      1.7 mA/um
+M7 strap              0.97 mA per segment              5.4 um      0.5 mV      0.9 mA/um
+Via stacks M6 to M9   0.97 mA per stack                            about 1 mV
+====================  ===============================  ==========  ==========  ============
+
+The rest of the analysed drop lies in the M8 and M9 mesh between the via
+stacks and the bumps, about 4.2 mV on VSS and 6.3 mV on VDD, whose nearest
+bump is 26 um from the macro against 17 um for VSS. With M8 at the M9 pitch
+of 21.6 um, as first built, the M7 segment ran 21.6 um and carried four times
+the current, which gave 7.7 mV on M7 alone at 3.6 mA/um. The drop was then worst on VSS because the straps of the two
+nets do not fall alike over a 16.72 um macro. The coarse macros' VSS rails meet
+only three M5 straps against four for VDD, and those three lie 3.7 to 14.5 um
+east of the nearest VSS M7 strap, while the nearest VDD M5 strap is 2.6 um from
+its M7 strap. The VSS current therefore ran farther along M6 before it entered
+the long M7 segment. With M8 at 5.4 um that segment is short on both nets, and
+the bump distance makes VDD the worse rail.
+
+The share of the 3% limit is given in the following table, with the figures of
+the coarse macro.
+
+======================================  ==========  ==========  ================
+Part of the path                        Budget      Drop        Estimate
+======================================  ==========  ==========  ================
+M9 and M8 mesh to the bumps             1.0%        7.0 mV      4.2 to 6.3 mV
+Via stacks and M7 straps                0.4%        2.8 mV      1.5 mV
+M6 and M5 straps                        0.7%        4.9 mV      4.1 mV
+M4 macro pins or M1, M2 rails           0.2%        1.4 mV      0.5 mV
+Reserve                                 0.7%        4.9 mV
+======================================  ==========  ==========  ================
+
+Feed and analysis
+-----------------
 
 The drop is analysed with the block fed at bump points rather than along the
 whole length of its M9 straps. The chip's bumps are taken as an array at a
 40 um pitch with VDD and VSS in a checkerboard, and each bump lands on the
 nearest M9 strap of its net, which gives 28 VDD and 27 VSS feed points.
+
+The grid was analysed on the placed and clock-built database of the last full
+run with its grid rebuilt, at the sign-off workload's instance power. The
+results are given in the following table. The VDD figure of the first grid is
+the sign-off figure of that run's routed database, which the rebuilt grid
+matches on VSS.
+
+==========================  ==============  ==============  ========================
+Grid                        VDD drop        VSS drop        Worst point
+==========================  ==============  ==============  ========================
+M8 pitch 21.6 um            2.36%, 16.5 mV  3.22%, 22.5 mV  VSS, bank 1 coarse macro
+M8 pitch 5.4 um             1.78%, 12.4 mV  1.47%, 10.3 mV  VDD, bank 1 coarse macro
+==========================  ==============  ==============  ========================
+
+The M9 straps did not move, so the feed points are the same for both grids.
+The analysis also gives the largest current in any segment of each layer,
+over both nets, in the following table. The largest of all is on M9 next to a
+bump.
+
+======  ==========  ==============  ==============  ==============
+Layer   Width       First grid      Present grid    Density
+======  ==========  ==============  ==============  ==============
+M4      0.096 um    0.30 mA         0.24 mA         2.5 mA/um
+M5      0.120 um    0.77 mA         0.30 mA         2.5 mA/um
+M6      0.288 um    1.30 mA         0.90 mA         3.1 mA/um
+M7      0.544 um    3.60 mA         1.65 mA         3.0 mA/um
+M8      1.6 um      5.90 mA         3.64 mA         2.3 mA/um
+M9      1.6 um      11.95 mA        8.53 mA         5.3 mA/um
+======  ==========  ==============  ==============  ==============
 
 Scan
 ====
@@ -648,6 +824,110 @@ The reset inputs get a ``set_max_delay`` of 1.111 ns into their synchronizers,
 and their hold check is removed. The reset is asynchronous at the pin, so its
 arrival only needs to be bounded within a cycle, and a sample one edge early
 or late is covered by the synchronizer. No other exception is planned.
+
+Timing closure
+==============
+
+The repair steps of the flow judge the design by estimated parasitics, from
+placement after the tree is built and from global routing after that.
+Sign-off judges the extracted layout. Each repair therefore works to a margin
+that covers the difference between the two, as measured endpoint by endpoint
+on the routed block of run signoff-1. The estimate is that of the global-route
+stage, with the flow's libraries and constraints. The margins are given in the
+following table.
+
+==================  ======  ==================================================
+Setting             Value   Basis
+==================  ======  ==================================================
+Hold margin         25 ps   Hold difference near p99 at TT and FF, p95 at SS
+Setup margin        40 ps   Setup difference at p99, SS
+Slew margin         25%     Slew excess at p95, SS, with the limit at 320 ps
+Load margin         0%      Worst extracted load 17.7 fF against 23.0 fF
+==================  ======  ==================================================
+
+One hold margin serves every corner. The hold difference, estimated minus
+extracted slack, is given in the following table for the endpoints whose
+estimated slack was under 25 ps. The ``csr_clk`` endpoints are left out,
+since their difference comes from the clock balance described under the
+clock tree. The last column counts the endpoints that would still miss if
+the repair lifted every estimate to the margin and the difference stayed.
+
+========  =========  =======  =======  =======  ==========================
+Corner    Endpoints  p95      p99      Largest  Misses at 10 / 20 / 25 ps
+========  =========  =======  =======  =======  ==========================
+SS        92         24.9 ps  31.1 ps  35.3 ps  26 / 19 / 7
+TT        4,554      4.6 ps   16.5 ps  28.7 ps  24 / 8 / 3
+FF        20,592     3.6 ps   7.3 ps   24.1 ps  36 / 8 / 0
+========  =========  =======  =======  =======  ==========================
+
+Of the 92 endpoints at SS, 87 are scan inputs, and so are 3,922 of the 4,554
+at TT and 15,236 of the 20,592 at FF.
+
+Setup closes at SS alone, with more than 220 ps to spare at TT and FF. For
+the 185 endpoints whose estimated slack at SS was under 50 ps, the estimate
+was optimistic by 27.3 ps at the median, 37.7 ps at p95 and 39.8 ps at p99.
+At a 40 ps margin one endpoint of the 60 that missed would still miss.
+
+Slew is judged against 320 ps. For the 1,129 pins whose estimated or
+extracted slew at SS reached 250 ps, the extracted slew exceeded the estimate
+by 10.9% at the median, 29.9% at p95 and 43.6% at p99. A repair to 75% of the
+limit covers the p95 excess and would leave 18 of the 245 pins that were over
+the limit at SS, against 68 at a 20% margin. No load came within 20% of its
+limit, so loads keep no margin.
+
+ECO after routing
+-----------------
+
+An ECO stage (``make eco``) runs between detailed routing and the final stage.
+It starts from the route stage's own result with its fill, never from an
+earlier ECO result, so a changed ECO script is applied to the routed database
+afresh. Its result becomes the database that the final stage reads, so fill,
+reports, GDS, the hand-off views and sign-off all take it.
+
+The stage works on extracted parasitics, because after routing the layout is
+what sign-off reads and the estimates of the earlier repairs no longer apply.
+The block is extracted by OpenRCX with the kit's rules, as in the final
+report, and each of the SS, TT and FF corners reads the result. The flow's
+constraints are read with the built tree, so the port budgets count from the
+extracted clock arrivals. On the routed database of run signoff-1 the stage
+read the same worst setup, hold and slew figures as sign-off at every corner.
+
+The stage takes the following steps.
+
+#. Fill is removed.
+#. Slew and load are repaired to the library limits, then setup, then hold,
+   at all three corners and from the approved cells only. Each hold buffer
+   drives only the loads that miss hold, so the other loads of the net keep
+   their setup slack.
+#. The changed cells are legalized. The global router follows every change
+   and routes the changed nets again.
+#. Each net whose cells were added, removed, resized, moved or reconnected
+   loses its old wire, since that wire still reaches the old pins, and the
+   detailed router routes it anew while the other wires stay in place.
+#. Fill is inserted again, the block is extracted once more, and the worst
+   setup, hold, slew and load figures at each corner are reported with the
+   router's marker count.
+
+While the repairs run, untouched nets keep their extracted parasitics and
+changed nets take the global router's estimate. Only those nets can move
+after the repair, so the stage uses small margins of its own, given in the
+following table, in place of the margins of the earlier repairs.
+
+==================  ======  ==========================
+Setting             Value   Variable
+==================  ======  ==========================
+Setup margin        5 ps    ``ECO_SETUP_SLACK_MARGIN``
+Hold margin         5 ps    ``ECO_HOLD_SLACK_MARGIN``
+Slew margin         0%      ``ECO_SLEW_MARGIN``
+Load margin         0%      ``ECO_CAP_MARGIN``
+==================  ======  ==========================
+
+On the signoff-1 database a 10 ps hold margin took 520 hold buffers, and one
+FF endpoint could not be brought above 5.6 ps. The 5 ps margin took 110.
+
+The detailed router can stop with DRT-1231 on a pin without an access point,
+on a net that the ECO did not touch. The stage then removes that net's wire
+as well and runs the router once more.
 
 Size
 ====

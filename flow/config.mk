@@ -37,9 +37,10 @@ export ADDITIONAL_LEFS         =  $(SF_KIT)/lef/fakeram7_256x256.lef \
 export ADDITIONAL_LIBS         =  $(SF_KIT)/lib/NLDM/fakeram7_256x256.lib \
                                   $(SF_KIT)/lib/NLDM/fakeram_256x64.lib
 
-# Timing corners
-export CORNERS                 =  slow fast
+# Timing corners, the three of sign-off, so that hold is repaired at TT too
+export CORNERS                 =  slow typical fast
 export SLOW_LIB_FILES          =  $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES       =  $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES          =  $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ==============================================================================
@@ -47,8 +48,8 @@ export FAST_LIB_FILES          =  $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ==============================================================================
 
 # Outline 441 x 220 um inside a 1.08 um margin. The width is the 15 um
-# west channel plus four bank columns of 106.5 um, the height the 168 um
-# macro stacks plus the 52 um north strip.
+# west channel plus four bank columns of 106.5 um, the height the 168.2 um
+# macro stacks (with their seams) plus the 51.8 um north strip.
 export DIE_AREA                =  0 0 443.16 222.16
 export CORE_AREA               =  1.08 1.08 442.08 221.08
 
@@ -86,8 +87,9 @@ export SF_SCAN_CHAINS          =  16
 # Timing repair
 # ==============================================================================
 
-export SETUP_SLACK_MARGIN      =  0
-export HOLD_SLACK_MARGIN       =  10
+# Margins are kept apart from this file, which every stage reads, so that a
+# change reruns the flow from placement only.
+include $(SF_FLOW)/repair.mk
 export TNS_END_PERCENT         =  100
 
 # ==============================================================================

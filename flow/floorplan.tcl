@@ -67,6 +67,19 @@ proc cut_rows_around {left bottom right top} {
   }
 }
 
+# The seam between two stacked macros is blocked, so that no row, tap or
+# filler is left in it. Placed outlines are used, since place_macro snaps.
+proc seal_seam {lower upper} {
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  set left   [expr {min([$lower_box xMin], [$upper_box xMin])}]
+  set right  [expr {max([$lower_box xMax], [$upper_box xMax])}]
+  set bottom [$lower_box yMax]
+  set top    [$upper_box yMin]
+  odb::dbBlockage_create [ord::get_db_block] $left $bottom $right $top
+  cut_rows_around $left $bottom $right $top
+}
+
 proc macro_size {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -75,6 +88,12 @@ proc macro_size {inst} {
 
 lassign [macro_size $macro(0,vector_0)] wide_width wide_height
 lassign [macro_size $macro(0,tag_b)] narrow_width narrow_height
+
+# Stacked macros are set two M4 pitches apart. place_macro puts the M4 pins
+# on tracks, so the wire to the upper macro's rd_out[0] runs 0.048 um above
+# its bottom edge, and the lower macro's M4 obstruction, being wide metal,
+# needs 0.072 um. The gap is a whole number of pitches because of that snap.
+set stack_gap 0.096
 
 # ------------------------------------------------------------------------------
 # Column geometry
@@ -86,7 +105,7 @@ set west_channel  15.0
 set column_width  [expr {($core_right - $core_left - $west_channel) / 4.0}]
 set channel_width [expr {$column_width - 2 * $wide_width}]
 utl::info FLW 904 [format "Bank column %.2f um, logic channel %.2f um, stack %.2f um." \
-  $column_width $channel_width [expr {2 * $wide_height}]]
+  $column_width $channel_width [expr {2 * $wide_height + $stack_gap}]]
 
 for {set bank 0} {$bank < 4} {incr bank} {
   set west_x [expr {$core_left + $west_channel + $bank * $column_width}]
@@ -96,20 +115,23 @@ for {set bank 0} {$bank < 4} {incr bank} {
   place_macro -macro_name [$macro($bank,vector_0) getName] \
     -location [list $west_x $core_bottom] -orientation MY
   place_macro -macro_name [$macro($bank,vector_1) getName] \
-    -location [list $west_x [expr {$core_bottom + $wide_height}]] -orientation MY
+    -location [list $west_x [expr {$core_bottom + $wide_height + $stack_gap}]] -orientation MY
+  seal_seam $macro($bank,vector_0) $macro($bank,vector_1)
 
   # Tag and coarse stack, pins west
   place_macro -macro_name [$macro($bank,coarse) getName] \
     -location [list $east_x $core_bottom] -orientation R0
   place_macro -macro_name [$macro($bank,tag_b) getName] \
-    -location [list $east_x [expr {$core_bottom + $narrow_height}]] -orientation R0
+    -location [list $east_x [expr {$core_bottom + $narrow_height + $stack_gap}]] -orientation R0
   place_macro -macro_name [$macro($bank,tag_a) getName] \
-    -location [list $east_x [expr {$core_bottom + 2 * $narrow_height}]] -orientation R0
+    -location [list $east_x [expr {$core_bottom + 2 * ($narrow_height + $stack_gap)}]] -orientation R0
+  seal_seam $macro($bank,coarse) $macro($bank,tag_b)
+  seal_seam $macro($bank,tag_b) $macro($bank,tag_a)
 
   # Pocket behind the two small macros
-  set pocket_left  [expr {int(round(($east_x + $narrow_width) * $dbu))}]
+  set pocket_left  [[$macro($bank,tag_b) getBBox] xMax]
   set pocket_right [expr {int(round(($west_x + $column_width) * $dbu))}]
-  set pocket_top   [expr {int(round(($core_bottom + 2 * $narrow_height) * $dbu))}]
+  set pocket_top   [[$macro($bank,tag_b) getBBox] yMax]
   odb::dbBlockage_create $block $pocket_left [$core yMin] $pocket_right $pocket_top
   cut_rows_around $pocket_left [$core yMin] $pocket_right $pocket_top
   utl::info FLW 905 "Bank $bank placed at x = [format %.2f $west_x] um."

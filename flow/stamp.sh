@@ -16,15 +16,16 @@ results=$1
 action=${2:-check}
 stage_name=${3:-}
 
-stages=(synth floorplan place cts grt route final)
-patterns=("1_*" "2_*" "3_*" "4_*" "5_1_* route.guide" "5_2_* 5_3_* 5_route*" "6_*")
+stages=(synth floorplan place cts grt route eco final)
+patterns=("1_*" "2_*" "3_*" "4_*" "5_1_* route.guide" "5_2_* 5_3_* 5_route.sdc" "5_4_* 5_route.odb" "6_*")
 
 inputs_synth="rtl/*.v constraints/flow.sdc flow/config.mk build/cells/dont_use.txt"
 inputs_floorplan="flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/pdn.tcl flow/scan_swap.tcl"
-inputs_place="flow/scan_stitch.tcl flow/supplies.tcl"
+inputs_place="flow/scan_stitch.tcl flow/supplies.tcl flow/repair.mk"
 inputs_cts="flow/pre_cts.tcl flow/post_cts.tcl"
 inputs_grt="flow/global_route.tcl"
 inputs_route="flow/route.mk"
+inputs_eco="flow/eco.tcl"
 inputs_final="flow/final_rc.tcl"
 
 cumulative=""
@@ -43,13 +44,15 @@ mkdir -p "$results"
 logs=${results/\/results\//\/logs\/}
 [ "$logs" != "$results" ] && [ -d "$logs" ] || logs=""
 
-# Results are dated a few seconds in the past and must still be newer than
-# every input, so wait while the newest input is that recent.
-all_inputs="$inputs_synth $inputs_floorplan $inputs_place $inputs_cts $inputs_grt $inputs_route $inputs_final"
+# Results are dated a few seconds in the past, a second a stage, and must
+# still be newer than every input, so wait while the newest input is that
+# recent.
+all_inputs="$inputs_synth $inputs_floorplan $inputs_place $inputs_cts $inputs_grt $inputs_route $inputs_eco $inputs_final"
 newest=$(stat -c %Y $(ls $all_inputs 2>/dev/null) | sort -n | tail -n 1)
+span=${#stages[@]}
 now=$(date +%s)
-if [ "$now" -lt $((newest + 8)) ]; then
-    sleep $((newest + 8 - now))
+if [ "$now" -lt $((newest + span + 1)) ]; then
+    sleep $((newest + span + 1 - now))
     now=$(date +%s)
 fi
 stale=0
@@ -78,11 +81,11 @@ for index in "${!stages[@]}"; do
     fi
 
     if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$cumulative" ]; then
-        stage_files "${patterns[$index]}" | xargs -r touch -d "@$((now - 7 + index))"
+        stage_files "${patterns[$index]}" | xargs -r touch -d "@$((now - span + index))"
         if [ "$name" = synth ]; then
             # ORFS writes these ahead of synthesis and makes it depend on them
             for early in clock_period.txt mem.json; do
-                [ ! -e "$results/$early" ] || touch -d "@$((now - 8))" "$results/$early"
+                [ ! -e "$results/$early" ] || touch -d "@$((now - span - 1))" "$results/$early"
             done
         fi
     else
