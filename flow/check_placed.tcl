@@ -23,6 +23,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 
+# Bad inputs of the own checks change the database here.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -338,45 +343,62 @@ proc source_of {net} {
   return [list none ""]
 }
 
-proc clock_root {iterm} {
+# Clock port of a pin and the clock gate or port that drives its branch
+proc clock_source {iterm} {
+  set gate ""
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return ""
+      return {}
     }
     if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
+      set port [[lindex [$net getBTerms] 0] getName]
+      return [list $port [expr {$gate eq "" ? $port : $gate}]]
     }
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-      return ""
+      return {}
     }
     set inst [$driver getInst]
     if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
       set iterm [$inst findITerm CLK]
     } else {
       set inputs [signal_inputs $inst]
       if {[llength $inputs] != 1} {
-        return ""
+        return {}
       }
       set iterm [lindex $inputs 0]
     }
   }
-  return ""
+  return {}
 }
 
+# Clock groups, with the ungated core_clk flops counted once per bank column
+# as the stitch places them
 set scan_flops 0
 set plain_flops 0
+set groups [dict create]
+set column_width [expr {[$die dx] / 4}]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match "SDF*" $master]} {
     incr scan_flops
+    lassign [clock_source [$inst findITerm CLK]] root group
+    if {$group eq "core_clk"} {
+      set group "core_clk/[expr {([lindex [$inst getLocation] 0] - [$die xMin]) / $column_width}]"
+    }
+    dict set groups $group 1
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     incr plain_flops
   }
 }
 
 set chain_count $::env(SF_SCAN_CHAINS)
+set crossings 0
+set shared_crossings 0
 set bad_chains {}
 set lengths {}
 set chained 0
@@ -400,9 +422,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set farthest [expr {max($farthest, [um [expr {$x - [$die xMin]}]])}]
 
   set length 0
+  set next_group ""
   while {$kind eq "flop"} {
     incr length
-    if {[clock_root [$flop findITerm CLK]] ne $wanted} {
+    lassign [clock_source [$flop findITerm CLK]] root group
+    if {$root ne $wanted} {
       lappend bad_chains "[$flop getName] in chain $chain is not on $wanted"
       break
     }
@@ -410,6 +434,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend bad_chains "chain $chain loops"
       break
     }
+
+    # Crossing into the next flop's group, whose SI must have a branch of its own
+    if {$next_group ne "" && $next_group ne $group} {
+      incr crossings
+      set branch [[$next_flop findITerm SI] getNet]
+      set driver [net_driver $branch]
+      if {[llength [$branch getITerms]] != 2 || [llength [$branch getBTerms]] > 0 ||
+          $driver eq "NULL" || [string match "SDF*" [[[$driver getInst] getMaster] getName]]} {
+        incr shared_crossings
+      }
+    }
+    set next_group $group
+    set next_flop $flop
     lassign [source_of [[$flop findITerm SI] getNet]] kind flop
   }
   if {$kind ne "port" || $flop ne "scan_in\[$chain\]"} {
@@ -420,7 +457,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set core_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
-if {$spread > 1} {
+# The stitch moves each cut between core chains by up to 2 flops to a group
+# boundary, so two chains may differ by 9 flops.
+if {$spread > 9} {
   lappend bad_chains "core chains differ by $spread flops"
 }
 if {$chained != $scan_flops || $plain_flops > 0} {
@@ -432,6 +471,32 @@ if {$farthest > 150.0} {
 }
 judge scan_chains [expr {[llength $bad_chains] == 0}] \
   [format "lengths %s, last flop at most %.0f um from the west edge %s" $lengths $farthest [lrange $bad_chains 0 3]]
+
+# Chains that keep every clock group and ungated column whole cross
+# groups - chains times. Each cut between two core chains may split one more,
+# which gives groups - 2 over all chains.
+set crossing_limit [expr {[dict size $groups] - 2}]
+judge scan_groups [expr {$crossings <= $crossing_limit && $shared_crossings == 0}] \
+  "$crossings clock group crossings, at most $crossing_limit, $shared_crossings without an SI branch of their own"
+
+# ------------------------------------------------------------------------------
+# Output port drivers
+# ------------------------------------------------------------------------------
+
+set shared_ports {}
+set output_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  incr output_ports
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1 || [net_driver $net] eq "NULL"} {
+    lappend shared_ports [$bterm getName]
+  }
+}
+judge port_buffers [expr {[llength $shared_ports] == 0}] \
+  "[llength $shared_ports] of $output_ports output ports without a driver of their own [lrange $shared_ports 0 4]"
 
 # ------------------------------------------------------------------------------
 # Verdict

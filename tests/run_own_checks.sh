@@ -107,6 +107,17 @@ expect 2 "scan shift of a missing database" tests/scan/scan_shift.sh build/missi
 # Each scan shift run builds the netlist in Verilator for about two minutes,
 # so these run only when asked for, after the flow has placed the design.
 results="${FLOW_RESULTS:-build/flow/results/asap7/snoop_filter/base}"
+
+# Placed-design check on a database changed by a case script. make exits 2
+# for any failed recipe, so a failure is returned as 1 and told apart from a
+# crash by the FAIL line that expect_named looks for.
+check_placed() {
+    make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
+        DESIGN_CONFIG="$PWD/flow/config.mk" \
+        WORK_HOME="$(realpath -m "${OWNCHECK_DIR:-build/owncheck}")/placed" \
+        run RUN_SCRIPT="$PWD/flow/check_placed.tcl" RUN_LOG_NAME_STEM=check_placed \
+        CHECK_ODB="$(realpath -m "$1")" CHECK_CASE="$(realpath -m "$2")" || return 1
+}
 if [ "${OWN_CHECKS_NETLISTS:-0}" = 1 ]; then
     expect 0 "synthesized netlist outputs known after reset" tests/xcheck/xcheck.sh "$results/1_2_yosys.v"
     expect 0 "scan shift on the placed database" tests/scan/scan_shift.sh "$results/3_place.odb"
@@ -114,6 +125,10 @@ if [ "${OWN_CHECKS_NETLISTS:-0}" = 1 ]; then
         tests/scan/scan_shift.sh --case $cases/scan_si_wrong_net.tcl "$results/3_place.odb"
     expect_named "chain 9 with a scan enable tied low" "scan-shift: FAIL, chain 9" \
         tests/scan/scan_shift.sh --case $cases/scan_se_tied_low.tcl "$results/3_place.odb"
+    expect_named "scan_out[3] on its last flop's net" "FAIL  port_buffers" \
+        check_placed "$results/3_place.odb" $cases/scan_out_shared_net.tcl
+    expect_named "group crossing without an SI branch" "FAIL  scan_groups" \
+        check_placed "$results/3_place.odb" $cases/scan_si_no_branch.tcl
 else
     echo "skip  netlist checks (OWN_CHECKS_NETLISTS=1 runs them)"
 fi

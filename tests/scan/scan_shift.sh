@@ -118,13 +118,14 @@ grep -q '^SHIFT [0-9]* cycles' "$work/shift.log" || cannot_run "simulation ended
 
 chains=$(grep -c '^[0-9]' "$work/trace.txt")
 failed=()
-printf '%-5s  %6s  %-8s  %-6s  %s\n' chain flops inverted shift trace
+printf '%-5s  %6s  %7s  %-8s  %-6s  %s\n' chain flops buffers inverted shift trace
 for ((chain = 0; chain < chains; chain++)); do
-    read -r _ length inverters inverted status < <(grep "^$chain " "$work/trace.txt")
+    read -r _ length inverters buffers inverted status < <(grep "^$chain " "$work/trace.txt")
     shift_line=$(grep -E "^SHIFT chain +$chain " "$work/shift.log")
     verdict=$(awk '{print $4}' <<<"$shift_line")
     if [ "$status" != traced ]; then
         length=-
+        buffers=-
         inverted=-
     elif [ "$inverted" = 1 ]; then
         inverted=yes
@@ -132,7 +133,7 @@ for ((chain = 0; chain < chains; chain++)); do
         inverted=no
     fi
     [ "$inverters" = 0 ] || [ "$length" = - ] || inverted="$inverted ($inverters inverters)"
-    printf '%-5s  %6s  %-8s  %-6s  %s\n' "$chain" "$length" "$inverted" "${verdict:-none}" "$status"
+    printf '%-5s  %6s  %7s  %-8s  %-6s  %s\n' "$chain" "$length" "$buffers" "$inverted" "${verdict:-none}" "$status"
     if [ "$status" != traced ] || [ "$verdict" != PASS ]; then
         failed+=("$chain")
         [ "$verdict" = FAIL ] && echo "       ${shift_line#*FAIL  }"

@@ -16,17 +16,19 @@ set chain_count $::env(SF_SCAN_CHAINS)
 # ----------------------------------------------------------------------------
 
 # Scan inputs and scan_out ports reached from a net through buffers and
-# inverters, each with the number of inversions on the way
+# inverters, each with the numbers of inversions and buffers on the way. The
+# SI branch buffers at clock group crossings and the scan_out port buffers
+# are passed that way.
 proc chain_loads {net} {
   set found   {}
   set visited [dict create [$net getName] 1]
-  set queue   [list [list $net 0]]
+  set queue   [list [list $net 0 0]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
-    lassign $entry net inversions
+    lassign $entry net inversions buffers
     foreach bterm [$net getBTerms] {
       if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
-        lappend found [list port $index $inversions]
+        lappend found [list port $index $inversions $buffers]
       }
     }
     foreach iterm [$net getITerms] {
@@ -38,7 +40,7 @@ proc chain_loads {net} {
       set pin    [[$iterm getMTerm] getName]
       if {[string match "SDF*" $master]} {
         if {$pin eq "SI"} {
-          lappend found [list flop $inst $inversions]
+          lappend found [list flop $inst $inversions $buffers]
         }
         continue
       }
@@ -52,7 +54,7 @@ proc chain_loads {net} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL" && ![dict exists $visited [$next getName]]} {
         dict set visited [$next getName] 1
-        lappend queue [list $next [expr {$inversions + $step}]]
+        lappend queue [list $next [expr {$inversions + $step}] [expr {$buffers + 1 - $step}]]
       }
     }
   }
@@ -89,6 +91,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length     0
   set flop_count 0
   set inversions 0
+  set buffers    0
   set problem    ""
   set last       "scan_in\[$chain\]"
 
@@ -109,8 +112,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set problem "$last feeds [join [lmap load $loads {describe $load}] {, }]"
       break
     }
-    lassign [lindex $loads 0] kind object steps
+    lassign [lindex $loads 0] kind object steps passed
     incr inversions $steps
+    incr buffers $passed
     if {$kind eq "port"} {
       if {$object != $chain} {
         set problem "$last reaches scan_out\[$object\]"
@@ -140,7 +144,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set inverted [expr {$inversions % 2}]
   set inverters [expr {$inversions - $flop_count}]
-  lappend lines [format "%-2d %5d %4d %d %s" $chain $length $inverters $inverted $status]
+  lappend lines [format "%-2d %5d %4d %4d %d %s" $chain $length $inverters $buffers $inverted $status]
   lappend include "chain_length\[$chain\] = $length;" "chain_invert\[$chain\] = $inverted;"
 }
 
@@ -152,7 +156,7 @@ set unchained [expr {$scan_flops - [dict size $on_chain]}]
 set directory $::env(SF_TRACE_DIR)
 
 set file [open $directory/trace.txt w]
-puts $file "# chain length inverters inverted status"
+puts $file "# chain length inverters buffers inverted status"
 puts $file [join $lines "\n"]
 puts $file "flops $scan_flops scan, [dict size $on_chain] on chains, $unchained off chains, [llength $plain_flops] without scan"
 foreach name [lrange $plain_flops 0 9] {
