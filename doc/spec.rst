@@ -839,7 +839,7 @@ following table.
 ==================  ======  ==================================================
 Setting             Value   Basis
 ==================  ======  ==================================================
-Hold margin         25 ps   Hold difference near p99 at TT and FF, p95 at SS
+Hold margin         10 ps   Knee of misses removed against endpoints lifted
 Setup margin        40 ps   Setup difference at p99, SS
 Slew margin         25%     Slew excess at p95, SS, with the limit at 320 ps
 Load margin         0%      Worst extracted load 17.7 fF against 23.0 fF
@@ -862,6 +862,25 @@ FF        20,592     3.6 ps   7.3 ps   24.1 ps  36 / 8 / 0
 
 Of the 92 endpoints at SS, 87 are scan inputs, and so are 3,922 of the 4,554
 at TT and 15,236 of the 20,592 at FF.
+
+A larger margin removes few misses and lifts many endpoints, as the following
+table gives for signoff-1. A lifted endpoint is one whose estimated slack is
+under the margin, which the repair must then delay.
+
+========  ===================================  ===================================
+Corner    Misses at 10 / 15 / 25 ps            Endpoints lifted at 10 / 15 / 25 ps
+========  ===================================  ===================================
+SS        26 / 22 / 7                          0 / 8 / 92
+TT        24 / 22 / 3                          0 / 23 / 4,554
+FF        36 / 28 / 0                          13 / 5,590 / 20,592
+========  ===================================  ===================================
+
+The margin is kept at 10 ps. The misses beyond it are scan links between
+clock-gate branches. The estimate put the core tree's mean arrival at SS
+about 100 ps later than extraction (582 against 481 ps), and not by the same
+amount on every branch. The stitch by clock-gate group removes most of those links,
+and the ECO after routing repairs the rest on extracted parasitics. A 25 ps
+margin would have put hold delay on about 20,000 endpoints at FF.
 
 Setup closes at SS alone, with more than 220 ps to spare at TT and FF. For
 the 185 endpoints whose estimated slack at SS was under 50 ps, the estimate
@@ -890,7 +909,8 @@ The block is extracted by OpenRCX with the kit's rules, as in the final
 report, and each of the SS, TT and FF corners reads the result. The flow's
 constraints are read with the built tree, so the port budgets count from the
 extracted clock arrivals. On the routed database of run signoff-1 the stage
-read the same worst setup, hold and slew figures as sign-off at every corner.
+read the worst hold at every corner, the worst setup at SS and the pins over
+the slew limit exactly as sign-off did.
 
 The stage takes the following steps.
 
@@ -922,8 +942,9 @@ Slew margin         0%      ``ECO_SLEW_MARGIN``
 Load margin         0%      ``ECO_CAP_MARGIN``
 ==================  ======  ==========================
 
-On the signoff-1 database a 10 ps hold margin took 520 hold buffers, and one
-FF endpoint could not be brought above 5.6 ps. The 5 ps margin took 110.
+On the signoff-1 database, hold repair alone at a 10 ps margin inserted 520
+buffers and left one FF endpoint at 5.6 ps. The stage at its 5 ps margins
+inserted 110 hold buffers.
 
 The detailed router can stop with DRT-1231 on a pin without an access point,
 on a net that the ECO did not touch. The stage then removes that net's wire

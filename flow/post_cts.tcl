@@ -133,36 +133,41 @@ proc behind_gate {net} {
   return 1
 }
 
-# Ungated core_clk tree nets and the arrival at their drivers
-set tree_nets {}
-foreach inst [clock_tree_cells core_clk] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    continue
+# Ungated tree nets of a clock and the arrival at their drivers
+proc tree_nets {clock} {
+  set found {}
+  foreach inst [clock_tree_cells $clock] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [behind_gate $net]} {
+      continue
+    }
+    set arrival [pin_arrival "[$inst getName]/Y" $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$output getAvgXY] ok x y
+    lappend found [list $net $arrival $x $y]
   }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [behind_gate $net]} {
-    continue
-  }
-  set arrival [pin_arrival "[$inst getName]/Y" core_clk]
-  if {$arrival eq ""} {
-    continue
-  }
-  lassign [$output getAvgXY] ok x y
-  lappend tree_nets [list $net $arrival $x $y]
+  return $found
 }
+
+set tree_nets [tree_nets core_clk]
 
 # Arrival expected at the SRAM pins when the tap hangs on a net: tap and leaf
 # take about 50 ps, and the branch to the tap is taken as an M5 wire with the
 # tap's load at its end.
-proc tap_estimate {candidate tap_x tap_y} {
+proc tap_estimate {candidate tap_x tap_y {cells 50.0}} {
   lassign $candidate net arrival x y
   set length [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / 1000.0}]
-  return [expr {$arrival + 50.0 + 0.0016 * $length * $length + 0.1 * $length}]
+  return [expr {$arrival + $cells + 0.0016 * $length * $length + 0.1 * $length}]
 }
 
 # Best net within the radius for a target, or the earliest one
-proc choose_tap {tree_nets tap_x tap_y target radius} {
+proc choose_tap {tree_nets tap_x tap_y target radius {cells 50.0}} {
   set best ""
   set best_time -1e9
   set earliest ""
@@ -172,7 +177,7 @@ proc choose_tap {tree_nets tap_x tap_y target radius} {
     if {abs($x - $tap_x) + abs($y - $tap_y) > $radius * 1000} {
       continue
     }
-    set estimate [tap_estimate $candidate $tap_x $tap_y]
+    set estimate [tap_estimate $candidate $tap_x $tap_y $cells]
     if {$estimate <= $target && $estimate > $best_time} {
       set best $candidate
       set best_time $estimate
@@ -282,13 +287,130 @@ foreach bank {0 1 2 3} {
 }
 
 # ------------------------------------------------------------------------------
+# Reset synchronizer leaves
+# ------------------------------------------------------------------------------
+
+# Sink clustering hung the first core-reset stage on an upper tree net whose
+# other loads were leaf buffers up to 94 um away, and its clock pin saw 68 ps
+# of slew. The flops of each synchronizer get a leaf buffer of their own
+# beside them, fed from the tree net that brings them nearest the clock's mean
+# register arrival, and delay buffers in front of the leaf make up the rest.
+# They are found by name, so that a synchronizer of any depth is covered.
+proc sync_clock_pins {pattern} {
+  set pins {}
+  foreach inst [$::sf_block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pin_arrivals {pins clock} {
+  set times {}
+  foreach pin $pins {
+    lappend times [pin_arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $clock]
+  }
+  return $times
+}
+
+foreach {name pattern clock} {
+  core_reset_sync u_core_reset_sync* core_clk
+  csr_reset_sync  u_csr_reset_sync*  csr_clk
+} {
+  set pins [sync_clock_pins $pattern]
+  if {![llength $pins]} {
+    utl::warn FLW 946 "No flops match $pattern, so no reset leaf is built for $clock."
+    continue
+  }
+  estimate_parasitics -placement
+  set target [mean_clock_arrival $clock slow]
+  set candidates [tree_nets $clock]
+  set before [pin_arrivals $pins $clock]
+
+  set leaf [odb::dbInst_create $::sf_block $::sf_delay_cell ${name}_clock_leaf]
+  set leaf_net [odb::dbNet_create $::sf_block ${name}_clk]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $leaf_net
+    lassign [$pin getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set leaf_x [expr {round([mean $xs])}]
+  set leaf_y [expr {round([mean $ys])}]
+  $leaf setLocation $leaf_x $leaf_y
+  $leaf setPlacementStatus PLACED
+
+  # A leaf and its short net take about 20 ps. Nets near the flops come first,
+  # and a miss of the estimate moves the next choice.
+  set correction 0.0
+  set chosen ""
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set candidate [choose_tap $candidates $leaf_x $leaf_y [expr {$target - $correction}] \
+      [expr {30 + 30 * $attempt}] 20.0]
+    if {$candidate eq ""} {
+      set candidate [choose_tap $candidates $leaf_x $leaf_y $target 1e6 20.0]
+    }
+    if {$chosen ne ""} {
+      [$leaf findITerm A] disconnect
+    }
+    set chosen $candidate
+    [$leaf findITerm A] connect [lindex $chosen 0]
+    estimate_parasitics -placement
+    set measured [mean [pin_arrivals $pins $clock]]
+    if {$measured <= $target + 5.0} {
+      break
+    }
+    set correction [expr {$correction + $measured - [tap_estimate $chosen $leaf_x $leaf_y 20.0]}]
+  }
+
+  set previous $measured
+  set step_delay 0.0
+  set added 1
+  for {set round 0} {$round < 10 && $target - $measured > 8.0} {incr round} {
+    if {$step_delay > 1.0} {
+      set added [expr {max(1, int(($target - $measured) / max($step_delay, 12.0) / 2.0))}]
+    }
+    for {set index 0} {$index < $added} {incr index} {
+      insert_delay [list [$leaf findITerm A]] ${name}_clock_delay $leaf_x [expr {$leaf_y + 270}]
+    }
+    estimate_parasitics -placement
+    set measured [mean [pin_arrivals $pins $clock]]
+    set step_delay [expr {($measured - $previous) / $added}]
+    set previous $measured
+  }
+
+  set after [pin_arrivals $pins $clock]
+  utl::info FLW 947 [format "%s: %d flops on %s from %s, arrival %.1f to %.1f ps (before %.1f to %.1f ps), clock mean %.1f ps." \
+    $name [llength $pins] [$leaf_net getName] [[lindex $chosen 0] getName] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $target]
+}
+
+# ------------------------------------------------------------------------------
 # csr_clk insertion delay matched to the core tree
 # ------------------------------------------------------------------------------
 
 # The csr_clk tree serves about fifty registers in the north-west corner and
 # arrives some 450 ps before the core tree. Every path between the two clocks
 # would then miss hold by that much (and setup the other way), so a chain of
-# buffers at the csr_clk root brings its registers to the core tree's mean.
+# buffers at the csr_clk root brings its registers near the core tree's mean.
+#
+# The chain stops 60 ps short of the estimated mean at SS. The placement
+# estimate puts the long wires of the core tree too slow, while the chain is
+# nearly all cell delay. In run signoff-1 the chain ended 5 ps short of the
+# estimated mean, csr_clk reached its registers 54 ps after the extracted core
+# mean, and the core to csr_clk paths missed hold where the flow saw 40 ps.
+set ::sf_csr_early 60.0
 set csr_pin  [$::sf_block findBTerm csr_clk]
 set csr_root [$csr_pin getNet]
 set csr_loads {}
@@ -311,11 +433,11 @@ utl::info FLW 943 [format "csr_clk gap to core_clk before balancing: %.1f ps" $g
 set step_delay 0.0
 set added 1
 set previous $gap
-for {set round 0} {$round < 12 && $gap > 15.0} {incr round} {
+for {set round 0} {$round < 12 && $gap - $::sf_csr_early > 15.0} {incr round} {
   # The first buffer replaces the port's own drive and reads short, so no step
   # is taken as less than a chain buffer's typical 20 ps.
   if {$step_delay > 1.0} {
-    set added [expr {max(1, int($gap / max($step_delay, 20.0) / 2.0))}]
+    set added [expr {max(1, int(($gap - $::sf_csr_early) / max($step_delay, 20.0) / 2.0))}]
   }
   for {set index 0} {$index < $added} {incr index} {
     insert_delay $csr_loads csr_clk_delay $chain_x $chain_y
@@ -325,7 +447,9 @@ for {set round 0} {$round < 12 && $gap > 15.0} {incr round} {
   set previous $gap
   utl::info FLW 944 [format "csr_clk chain: %d more buffers, gap %.1f ps" $added $gap]
 }
-utl::info FLW 945 [format "csr_clk gap to core_clk after balancing: %.1f ps" $gap]
+utl::info FLW 945 [format "csr_clk gap to core_clk after balancing: %.1f ps at SS, %.1f ps at TT, %.1f ps at FF" $gap \
+  [expr {[mean_clock_arrival core_clk typical] - [mean_clock_arrival csr_clk typical]}] \
+  [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival csr_clk fast]}]]
 
 # ------------------------------------------------------------------------------
 # Repair
