@@ -45,8 +45,9 @@ own-checks:
 	bash tests/run_own_checks.sh
 
 # Approved cells and SLVT share on every netlist: synthesis, scan swap,
-# stitched placement, tree with hold repair, global-route repair and routing.
-CELL_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 6_final
+# stitched placement, tree with hold repair, global-route repair, the ECO
+# after routing and the final database.
+CELL_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_4_eco 6_final
 
 cell-checks: final
 	mkdir -p build/checks

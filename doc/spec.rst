@@ -922,8 +922,8 @@ The stage takes the following steps.
 #. The changed cells are legalized. The global router follows every change
    and routes the changed nets again.
 #. Each net whose cells were added, removed, resized, moved or reconnected
-   loses its old wire, since that wire still reaches the old pins, and the
-   detailed router routes it anew while the other wires stay in place.
+   loses its old wire, since that wire still reaches the old pins, and is
+   routed anew by the detailed router.
 #. Fill is inserted again, the block is extracted once more, and the worst
    setup, hold, slew and load figures at each corner are reported with the
    router's marker count.
@@ -945,6 +945,10 @@ Load margin         0%      ``ECO_CAP_MARGIN``
 On the signoff-1 database, hold repair alone at a 10 ps margin inserted 520
 buffers and left one FF endpoint at 5.6 ps. The stage at its 5 ps margins
 inserted 110 hold buffers.
+
+The detailed router takes in every net of the block again, not only those
+routed anew, so the stage needs about the memory of the route stage's first
+iteration. Its run time on the full block has not yet been measured.
 
 The detailed router can stop with DRT-1231 on a pin without an access point,
 on a net that the ECO did not touch. The stage then removes that net's wire

@@ -28,7 +28,7 @@ FLOW_ORFS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) \
 
 include flow/route.mk
 
-.PHONY: synth floorplan place cts grt route final flow-check flow-picture flow-clean
+.PHONY: synth floorplan place cts grt route eco final flow-check flow-picture flow-clean
 
 $(FLOW_DONT_USE): scripts/cell_list.py
 	python3 scripts/cell_list.py $(dir $@)
@@ -68,7 +68,19 @@ route: grt
 	$(FLOW_ORFS) route DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_END_ITERATION)
 	flow/stamp.sh $(FLOW_RESULTS) record route
 
-final: route
+# The ECO reads the route stage's 5_3_fillcell.odb and writes 5_4_eco.odb,
+# which becomes the 5_route.odb that the final stage reads. ORFS's run target
+# has no dependencies, so a current stamp is what skips it.
+eco: route
+	flow/stamp.sh $(FLOW_RESULTS)
+	[ -f $(FLOW_RESULTS)/.stamp_eco ] || { \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+			SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) \
+			DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_END_ITERATION) && \
+		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; }
+	flow/stamp.sh $(FLOW_RESULTS) record eco
+
+final: eco
 	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) finish
 	flow/stamp.sh $(FLOW_RESULTS) record final

@@ -1,0 +1,286 @@
+# ==============================================================================
+# eco.tcl
+# Timing ECO of the routed block on extracted parasitics
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set started [clock seconds]
+
+# ------------------------------------------------------------------------------
+# Routed database, constraints and cells
+# ------------------------------------------------------------------------------
+
+# The route stage's own result, fill included, never an earlier ECO output
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PRE_FINAL_REPORT_TCL)
+
+set block [ord::get_db_block]
+
+set file [open $::env(SF_DONT_USE) r]
+set dont_use [split [string trim [read $file]] "\n"]
+close $file
+set_dont_use $dont_use
+
+# ------------------------------------------------------------------------------
+# Extraction and reports
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+# One extraction, read by each corner
+proc extract_corners {spef} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+proc violation_count {corner check} {
+  sta::redirect_string_begin
+  report_check_types -scenes $corner $check -violators -format end
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+proc report_corners {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 960 [format "%-10s %-8s setup %7.1f ps, TNS %9.1f ps, hold %7.1f ps, slew %d, cap %d" \
+      $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [violation_count $corner -max_slew] \
+      [violation_count $corner -max_capacitance]]
+  }
+}
+
+extract_corners $::env(OBJECTS_DIR)/5_4_eco_routed.spef
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# constraints are read once the extracted tree gives those arrivals.
+set ::clock_tree_built 1
+read_sdc $::env(SF_SDC)
+
+report_corners routed
+
+# ------------------------------------------------------------------------------
+# Netlist before the changes
+# ------------------------------------------------------------------------------
+
+# Each cell's master, place and pin nets, so that the nets to be routed
+# again can be found after repair and legalization.
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} {
+      continue
+    }
+    set state [list [$master getName] [$inst getOrient] {*}[$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend state [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] $state
+  }
+  return $states
+}
+
+set before [cell_states $block]
+set cells_before [dict size $before]
+
+# ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+
+proc env_or {name default} {
+  if {[env_var_exists_and_non_empty $name]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# The flow's margins (SETUP_SLACK_MARGIN and the rest) cover the gap between
+# estimated and extracted parasitics, and are not used here. On extracted
+# parasitics only the rerouted nets change, and hold repair alone at a 10 ps
+# margin took 520 buffers on the signoff-1 database.
+set setup_margin [env_or ECO_SETUP_SLACK_MARGIN 5]
+set hold_margin  [env_or ECO_HOLD_SLACK_MARGIN 5]
+set slew_margin  [env_or ECO_SLEW_MARGIN 0]
+set cap_margin   [env_or ECO_CAP_MARGIN 0]
+set tns_end      [env_or TNS_END_PERCENT 100]
+utl::info FLW 961 "Margins: setup $setup_margin ps, hold $hold_margin ps, slew $slew_margin%, cap $cap_margin%."
+
+# The global router follows every change from here, fill removal included.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+grt::have_routes
+log_cmd global_route -start_incremental
+
+remove_fillers
+
+# repair_timing keeps the extracted parasitics of untouched nets and takes
+# changed nets from the global router once the design is routed. It selects
+# that by itself, and repair_design does not.
+est::set_parasitics_src detailed_routing
+log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+
+# The resizer's hold repair puts each buffer in front of the loads that miss
+# hold, so the other loads of the net keep their setup slack.
+log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end -verbose
+log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+report_corners repaired
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement
+check_placement -verbose
+global_connect
+
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+
+set after [cell_states $block]
+set changed_cells 0
+set dirty [dict create]
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  incr changed_cells
+  foreach {pin net} [lrange $state 4 end] {
+    dict set dirty $net 1
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr changed_cells
+    foreach {pin net} [lrange $state 4 end] {
+      dict set dirty $net 1
+    }
+  }
+}
+
+# A net keeps its old wire to pins that it no longer has, or that moved, so
+# the wire is removed and the net routed anew from its guide.
+proc destroy_wires {block names} {
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  return $destroyed
+}
+
+set destroyed [destroy_wires $block [dict keys $dirty]]
+utl::info FLW 962 "$changed_cells cells added, removed, resized, moved or reconnected ([expr {[dict size $after] - $cells_before}] more cells), $destroyed wires removed."
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# The routing layers are those that global_route.tcl set above.
+set route_args [list \
+  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+set_propagated_clock [all_clocks]
+set route_start [clock seconds]
+
+# Track assignment and the first iteration take in every net of the block,
+# not only those routed anew, so this step needs about the memory of the
+# route stage's first iteration.
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the ECO did not touch. That net's wire is removed too, and the
+# route is run once more.
+if {[catch {log_cmd detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set blocked {}
+  foreach word [regsub -all {[][(){},;:'"]} $message " "] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL"} {
+      lappend blocked [$net getName]
+    }
+  }
+  if {[llength $blocked] == 0} {
+    error "DRT-1231 named no net of the block: $message"
+  }
+  utl::warn FLW 963 "DRT-1231 on [lsort -unique $blocked], their wires are removed and the route is run again."
+  destroy_wires $block [lsort -unique $blocked]
+  log_cmd detailed_route {*}$route_args
+}
+
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+
+if {![design_is_routed]} {
+  utl::error FLW 964 "The ECO left nets unrouted."
+}
+
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Extraction of the result
+# ------------------------------------------------------------------------------
+
+extract_corners $::env(OBJECTS_DIR)/5_4_eco.spef
+report_corners rerouted
+
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+  set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt r]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+
+set file [open /proc/self/status r]
+regexp {VmHWM:\s+(\d+)} [read $file] -> peak
+close $file
+
+utl::info FLW 965 [format "ECO: %d cells more, detailed route %.1f min, %d DRC markers, peak memory %.1f GB, %.1f min in all." \
+  [expr {[dict size $after] - $cells_before}] $route_minutes $markers [expr {$peak / 1048576.0}] \
+  [expr {([clock seconds] - $started) / 60.0}]]
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_verilog $::env(RESULTS_DIR)/5_4_eco.v -remove_cells [find_physical_only_masters]
