@@ -7,29 +7,28 @@
 # Inputs and output folder
 # ------------------------------------------------------------------------------
 
-VIEWS_ODB         ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS         ?= $(FLOW_RESULTS)/6_final.gds
-VIEWS_SIGNOFF_SDC ?= constraints/func.sdc
+# The views are read from the final stage's results, whichever stage made them.
+VIEWS_RESULTS     ?= $(FLOW_RESULTS)
+VIEWS_ODB         ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_GDS         ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_MODEL_SDC   ?= constraints/views.sdc
-VIEWS_SPEF_SLOW   ?= $(VIEWS_DIR)/snoop_filter_slow.spef
-VIEWS_SPEF_FAST   ?= $(VIEWS_DIR)/snoop_filter_fast.spef
+VIEWS_MODES       ?= func shift
+VIEWS_CORNERS     ?= SS TT FF
 
 VIEWS_DIR         ?= build/views
+VIEWS_CPUS        ?=
 VIEWS_THREADS     ?= 2
 
 # ------------------------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------------------------
 
-# The platform's extraction rules hold a single process corner, so both SPEFs
-# come from the same model until rules for each corner are given.
 VIEWS_KIT         ?= $(FLOW_HOME)/platforms/asap7
-VIEWS_RULES_SLOW  ?= $(VIEWS_KIT)/rcx_patterns.rules
-VIEWS_RULES_FAST  ?= $(VIEWS_KIT)/rcx_patterns.rules
+VIEWS_RULES       ?= $(VIEWS_KIT)/rcx_patterns.rules
 VIEWS_VT          ?= LVT RVT SLVT
 
-# The platform's WC_NLDM_LIB_FILES (SS) and BC_NLDM_LIB_FILES (FF) for each
-# flavour in use, with the SRAMs' single view in both
+# The platform's WC, TC and BC NLDM lists for each flavour in use, with the
+# SRAMs' single view at every corner
 views_kit_libs = $(foreach vt,$(VIEWS_VT), \
 	$(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -38,41 +37,60 @@ views_kit_libs = $(foreach vt,$(VIEWS_VT), \
 	$(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 VIEWS_SRAM_LIBS   ?= $(VIEWS_KIT)/lib/NLDM/fakeram7_256x256.lib \
                      $(VIEWS_KIT)/lib/NLDM/fakeram_256x64.lib
-VIEWS_LIBS_SLOW   ?= $(call views_kit_libs,SS) $(VIEWS_SRAM_LIBS)
-VIEWS_LIBS_FAST   ?= $(call views_kit_libs,FF) $(VIEWS_SRAM_LIBS)
+VIEWS_LIBS_SS     ?= $(call views_kit_libs,SS) $(VIEWS_SRAM_LIBS)
+VIEWS_LIBS_TT     ?= $(call views_kit_libs,TT) $(VIEWS_SRAM_LIBS)
+VIEWS_LIBS_FF     ?= $(call views_kit_libs,FF) $(VIEWS_SRAM_LIBS)
 
-VIEWS_SDC_FILES    = constraints/flow.sdc $(VIEWS_SIGNOFF_SDC)
+VIEWS_SDC_FILES    = constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 
-VIEWS = $(addprefix $(VIEWS_DIR)/snoop_filter, \
-	.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+# ------------------------------------------------------------------------------
+# View list
+# ------------------------------------------------------------------------------
 
-.PHONY: views views-clean
+VIEWS_SPEF   = $(VIEWS_DIR)/snoop_filter.spef
+VIEWS_V      = $(VIEWS_DIR)/snoop_filter.v
+
+VIEWS = $(addprefix $(VIEWS_DIR)/snoop_filter,.gds .lef .v .spef) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/snoop_filter_$(corner).lib) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/snoop_filter_$(mode).sdc) \
+	$(VIEWS_DIR)/pin_order.cfg $(VIEWS_DIR)/cell_list.py
+
+VIEWS_CHECKS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/model_$(corner).rpt)
+
+.PHONY: views views-check views-clean unit-picture
 
 views: $(VIEWS)
+
+# The models against the flat block, a target of its own so that a failed
+# model is reported without holding back the other views
+views-check: $(VIEWS_CHECKS)
 
 # ------------------------------------------------------------------------------
 # One openroad session per view
 # ------------------------------------------------------------------------------
 
-# $(call views_run,VIEW,CORNERS,SDC,RULES): the session runs in the log folder,
-# where the extractor leaves its scratch file, and writes a .part file that is
-# renamed only on success.
+# $(call views_run,VIEW,CORNERS,SDC,EXTRA,TOOL): the session runs in the log
+# folder, where the extractor leaves its scratch file, in openroad unless TOOL
+# names another timer, and writes a .part file that is renamed only on success.
 define views_run
-@mkdir -p $(VIEWS_DIR)/logs
+@mkdir -p $(VIEWS_DIR)/logs $(dir $@)
 @echo "views.tcl: $(1) $(2) -> $@"
 @cd $(VIEWS_DIR)/logs && \
 	VIEW=$(1) \
 	VIEW_CORNERS="$(2)" \
 	VIEW_SDC=$(if $(3),$(abspath $(3))) \
-	VIEW_RCX_RULES=$(if $(4),$(abspath $(4))) \
 	VIEW_ODB=$(abspath $(VIEWS_ODB)) \
 	VIEW_KIT=$(VIEWS_KIT) \
-	VIEW_LIBS_slow="$(VIEWS_LIBS_SLOW)" \
-	VIEW_LIBS_fast="$(VIEWS_LIBS_FAST)" \
-	VIEW_SPEF_slow=$(if $(VIEWS_SPEF_SLOW),$(abspath $(VIEWS_SPEF_SLOW))) \
-	VIEW_SPEF_fast=$(if $(VIEWS_SPEF_FAST),$(abspath $(VIEWS_SPEF_FAST))) \
+	VIEW_RCX_RULES=$(VIEWS_RULES) \
+	VIEW_LIBS_SS="$(VIEWS_LIBS_SS)" \
+	VIEW_LIBS_TT="$(VIEWS_LIBS_TT)" \
+	VIEW_LIBS_FF="$(VIEWS_LIBS_FF)" \
+	VIEW_SPEF=$(abspath $(VIEWS_SPEF)) \
+	VIEW_NETLIST=$(abspath $(VIEWS_V)) \
+	$(4) \
 	VIEW_OUTPUT=$(abspath $@).part \
-	openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(abspath flow/views.tcl) \
+	$(if $(VIEWS_CPUS),taskset -c $(VIEWS_CPUS)) \
+	$(or $(5),openroad) -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(abspath flow/views.tcl) \
 		> $(notdir $@).log 2>&1 \
 	|| { tail -n 4 $(notdir $@).log; rm -f $(abspath $@).part; exit 1; }
 mv $@.part $@
@@ -89,32 +107,69 @@ $(VIEWS_DIR)/snoop_filter.gds: $(VIEWS_GDS)
 $(VIEWS_DIR)/snoop_filter.lef: $(VIEWS_ODB) flow/views.tcl
 	$(call views_run,lef,,,)
 
-$(VIEWS_DIR)/snoop_filter.v: $(VIEWS_ODB) flow/views.tcl
+$(VIEWS_V): $(VIEWS_ODB) flow/views.tcl
 	$(call views_run,netlist,,,)
 
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
-$(VIEWS_DIR)/snoop_filter_slow.spef: $(VIEWS_ODB) $(VIEWS_RULES_SLOW) flow/views.tcl
-	$(call views_run,spef,,,$(VIEWS_RULES_SLOW))
-
-$(VIEWS_DIR)/snoop_filter_fast.spef: $(VIEWS_ODB) $(VIEWS_RULES_FAST) flow/views.tcl
-	$(call views_run,spef,,,$(VIEWS_RULES_FAST))
+$(VIEWS_SPEF): $(VIEWS_ODB) $(VIEWS_RULES) flow/views.tcl
+	$(call views_run,spef,,,)
 
 # ------------------------------------------------------------------------------
 # Timing models and constraints
 # ------------------------------------------------------------------------------
 
-$(VIEWS_DIR)/snoop_filter_slow.lib: $(VIEWS_ODB) $(VIEWS_SPEF_SLOW) $(VIEWS_MODEL_SDC) $(VIEWS_SDC_FILES) flow/views.tcl
-	$(call views_run,liberty,slow,$(VIEWS_MODEL_SDC),)
+$(VIEWS_DIR)/snoop_filter_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) $(VIEWS_SDC_FILES) flow/views.tcl
+	$(call views_run,liberty,$*,$(VIEWS_MODEL_SDC),)
 
-$(VIEWS_DIR)/snoop_filter_fast.lib: $(VIEWS_ODB) $(VIEWS_SPEF_FAST) $(VIEWS_MODEL_SDC) $(VIEWS_SDC_FILES) flow/views.tcl
-	$(call views_run,liberty,fast,$(VIEWS_MODEL_SDC),)
+# The port budgets' reference register is chosen over the three corners at once.
+$(VIEWS_DIR)/snoop_filter_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC_FILES) flow/views.tcl
+	$(call views_run,sdc,$(VIEWS_CORNERS),constraints/$*.sdc,)
 
-# The port budgets' reference register is chosen over both corners at once.
-$(VIEWS_DIR)/snoop_filter.sdc: $(VIEWS_ODB) $(VIEWS_SPEF_SLOW) $(VIEWS_SPEF_FAST) $(VIEWS_SDC_FILES) flow/views.tcl
-	$(call views_run,sdc,slow fast,$(VIEWS_SIGNOFF_SDC),)
+# ------------------------------------------------------------------------------
+# Files handed over as the build uses them
+# ------------------------------------------------------------------------------
+
+$(VIEWS_DIR)/pin_order.cfg: flow/pin_order.cfg
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/cell_list.py: scripts/cell_list.py
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Model check against the flat routed block
+# ------------------------------------------------------------------------------
+
+# The flat figures are kept when a model fails, so that a new model can be
+# checked against them alone.
+.PRECIOUS: $(VIEWS_DIR)/check/flat_%.txt
+
+$(VIEWS_DIR)/check/flat_%.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) flow/views.tcl
+	$(call views_run,check_flat,$*,$(VIEWS_MODEL_SDC),)
+
+# The model is timed in OpenSTA alone, because openroad reads a netlist only
+# against a technology, and the model has none.
+$(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/snoop_filter_%.lib $(VIEWS_DIR)/check/flat_%.txt $(VIEWS_V) $(VIEWS_MODEL_SDC) flow/views.tcl
+	$(call views_run,check_model,$*,$(VIEWS_MODEL_SDC),VIEW_MODEL=$(abspath $<) VIEW_FLAT=$(abspath $(word 2,$^)),sta)
+	@tail -n 1 $@
+
+# ------------------------------------------------------------------------------
+# Unit picture
+# ------------------------------------------------------------------------------
+
+VIEWS_PICTURE ?= $(VIEWS_DIR)/snoop_filter_units.png
+
+unit-picture: $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_DIR)/logs
+	printf 'read_db %s\nwrite_def %s\n' $(abspath $(VIEWS_ODB)) $(abspath $(VIEWS_DIR))/logs/units.def > $(VIEWS_DIR)/logs/units.tcl
+	$(if $(VIEWS_CPUS),taskset -c $(VIEWS_CPUS)) openroad -no_init -no_splash -exit $(VIEWS_DIR)/logs/units.tcl > $(VIEWS_DIR)/logs/units.log 2>&1
+	$(if $(VIEWS_CPUS),taskset -c $(VIEWS_CPUS)) $${PYTHON_EXE:-python3} flow/unit_picture.py $(VIEWS_DIR)/logs/units.def $(abspath $(VIEWS_PICTURE)) \
+		--lef $(FLOW_DEF_LEFS)
+	rm -f $(VIEWS_DIR)/logs/units.def
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
