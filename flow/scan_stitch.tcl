@@ -631,12 +631,35 @@ proc repeat_to {net from_x from_y to_x to_y strip_y span master name} {
   return [list $net $count]
 }
 
-set scan_enable [port_input_net scan_en]
-set regions [dict create]
-foreach iterm [$scan_enable getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
+# Timing-driven placement keeps the buffers that its repair put on scan_en,
+# so the pins are gathered through them, and they give way to the tree.
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[buffered_loads $output]
+        lappend ::sf_old_enable_nets $output
+      }
+      lappend ::sf_old_enable_buffers $inst
+    } else {
+      lappend loads $iterm
+    }
   }
+  return $loads
+}
+
+set scan_enable [port_input_net scan_en]
+set ::sf_old_enable_buffers {}
+set ::sf_old_enable_nets {}
+set enable_loads [buffered_loads $scan_enable]
+set regions [dict create]
+foreach iterm $enable_loads {
   set inst [$iterm getInst]
   if {![regexp {^(u_bank_\d+|u_ingress|u_rsp_queue|u_snp_queue)\.} [$inst getName] -> region]} {
     set region registers
@@ -645,6 +668,13 @@ foreach iterm [$scan_enable getITerms] {
   dict lappend regions $region [list $iterm $x $y]
   $iterm disconnect
 }
+foreach inst $::sf_old_enable_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $::sf_old_enable_nets {
+  odb::dbNet_destroy $net
+}
+utl::info FLW 939 "Scan enable: [llength $enable_loads] pins, [llength $::sf_old_enable_buffers] placement buffers removed."
 
 lassign [pin_centre scan_en] pin_x pin_y
 set trunk [insert_buffer $trunk_cell scan_enable_trunk $scan_enable $pin_x $pin_y]
