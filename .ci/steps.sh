@@ -40,7 +40,7 @@ function_lane() {
 }
 
 # ------------------------------------------------------------------------------
-# Flow lane: placement, then scan shift beside constraints and taps
+# Flow lane: placement, then its check, scan shift and early sign-off
 # ------------------------------------------------------------------------------
 
 # CI places without timing-driven global placement, in a folder of its own,
@@ -49,15 +49,19 @@ function_lane() {
 # place timing-driven.
 ci_flow=(FLOW_WORK="$PWD/build/ci_flow" FLOW_ARGS=GPL_TIMING_DRIVEN=0 FLOW_CORES=$flow_cores)
 
+# The placed database is taken as made (-o place) by the steps after it,
+# which run side by side.
 flow_lane() {
-    step place make place "${ci_flow[@]}"
+    step place make place "${ci_flow[@]}" FLOW_PLACE_CHECK=0
     if grep -q '^pass' build/ci/place.result; then
-        step scan-shift make scan-shift "${ci_flow[@]}" &
-        step early      make early "${ci_flow[@]}" JOBS=$function_jobs &
+        step place-check make flow-check "${ci_flow[@]}" &
+        step scan-shift  make scan-shift "${ci_flow[@]}" &
+        step early       make -o place early "${ci_flow[@]}" JOBS=$function_jobs &
         wait
     else
-        echo "FAIL 0 (placement failed)" > build/ci/scan-shift.result
-        echo "FAIL 0 (placement failed)" > build/ci/early.result
+        for name in place-check scan-shift early; do
+            echo "FAIL 0 (placement failed)" > build/ci/$name.result
+        done
     fi
 }
 
@@ -75,7 +79,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in cells bench mutants coverage own-checks place scan-shift early; do
+for name in cells bench mutants coverage own-checks place place-check scan-shift early; do
     verdict=FAIL seconds="?" rest="(no result)"
     [ ! -f build/ci/$name.result ] || read -r verdict seconds rest < build/ci/$name.result
     log=build/ci/$name.log

@@ -47,11 +47,14 @@ floorplan: synth
 	$(FLOW_ORFS) floorplan
 	flow/stamp.sh $(FLOW_RESULTS) record floorplan
 
+# CI runs the placed-design check beside the later steps (FLOW_PLACE_CHECK=0).
+FLOW_PLACE_CHECK ?= 1
+
 place: floorplan
 	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) place
 	flow/stamp.sh $(FLOW_RESULTS) record place
-	$(MAKE) --no-print-directory flow-check
+	$(if $(filter 1,$(FLOW_PLACE_CHECK)),$(MAKE) --no-print-directory flow-check)
 
 cts: place
 	flow/stamp.sh $(FLOW_RESULTS)
