@@ -25,6 +25,9 @@ figure that the run does not produce.
    grt-3       9157e42     global route  +2.8      0.0         -10.4 ps   0         --     --           --
    route-1     0e68d72     global route  +0.3      0.0         +10.0 ps   0         --     13,355       95,203
    signoff-1   9fc5b96     sign-off      -24.1     -0.639      -19.0 ps   --        12     13,632       95,203
+   synth-3     43c1727     synthesis     --        --          --         --        --     49,028       70,101
+   place-4     d97f81f     detail place  --        --          --         --        --     --           stopped
+   place-5     c69b44e     detail place  +13.1     0.0         --         --        --     51,169       77,241
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
@@ -41,6 +44,9 @@ bench-2     0b50d18   lock, design, bench, mutants              PASS, 30 of 30 a
 signoff-1   9fc5b96   every check, both modes, three corners    FAIL: routing, ir, slack, clocks, electrical;
                                                                 gatesim 24 of 24 on the synthesized and final
                                                                 netlists; each failing item in signoff/pending
+bench-3     43c1727   lock, design, bench; mutants; coverage    PASS, rmw 4, latency 6, 50 of 50 mutants,
+                                                                98.8% lines and 98.2% branches; the two D1
+                                                                bad-input patches fail the resets run
 ==========  ========  ========================================  =============================================
 
 The project's own checks are given in the following table.
@@ -65,4 +71,11 @@ ci-4              ad97ee4   .ci/run on a clean clone, empty HOME      7 passed, 
 own-3             9fc5b96   make signoff's own scripts on signoff-1   4 passed, 1 failed: the routed-database check
                                                                       counted fill cells (90.5%); 54.4% with them
                                                                       left out (bd26bd5), all items PASS
+eco-1             001b00c   make eco's script on signoff-1's routed   repair met setup +5.6 ps and hold +5.1 ps at
+                            database, 4 threads                       every corner with 209 cells; detailed route
+                                                                      stopped at 33 GB in its first iteration
+views-1           adccde6   make views and views-check on             views built; every model misses the 5 ps
+                            signoff-1's routed database               check (291, 226, 191 ps at SS, TT, FF)
+ci-5              2e08871   .ci/run on a clean clone, empty HOME,     8 passed, 0 failed in 29.7 min, on 5 cores
+                            two lanes                                 beside the clock-tree stage of the rebuild
 ================  ========  ========================================  =============================================
