@@ -45,9 +45,12 @@ File                           Content
 ``snoop_filter.spef``          Parasitics extracted from the final database with the kit's
                                rules, which hold one process corner, so the file serves every
                                timing corner, as in sign-off
-``snoop_filter_SS.lib``        Timing model at SS, 0.63 V, 100 C
-``snoop_filter_TT.lib``        Timing model at TT, 0.70 V, 25 C
-``snoop_filter_FF.lib``        Timing model at FF, 0.77 V, 0 C
+``snoop_filter_SS_late.lib``   Late timing model at SS, 0.63 V, 100 C, for max paths
+``snoop_filter_SS_early.lib``  Early timing model at SS, for min paths
+``snoop_filter_TT_late.lib``   Late timing model at TT, 0.70 V, 25 C, for max paths
+``snoop_filter_TT_early.lib``  Early timing model at TT, for min paths
+``snoop_filter_FF_late.lib``   Late timing model at FF, 0.77 V, 0 C, for max paths
+``snoop_filter_FF_early.lib``  Early timing model at FF, for min paths
 ``snoop_filter_func.sdc``      Functional constraints as sign-off reads them, written out
 ``snoop_filter_shift.sdc``     Scan shift constraints as sign-off reads them, written out
 ``pin_order.cfg``              Pin order of the north and west edges, as the build used it
@@ -83,9 +86,8 @@ at 1, so the registers behind the gates are not timed there, and the worst
 hold miss, which lies behind a gate, is not seen. Sign-off times those
 registers. A top level that times shift mode in OpenSTA must allow for it.
 
-The timing models fail their check against the flat block (section
-`Timing models`_), so ``make handoff`` stops at that check, with the figures
-in ``build/views/check/``.
+Each timing model is checked against the flat block (section
+`Timing models`_), with the figures in ``build/views/check/``.
 
 The M9 layer carries no obstruction in the abstract, because its only shapes
 are the supply straps, which are the pins. The view script refuses to write the
@@ -199,16 +201,16 @@ Inside the block the ``csr_clk`` tree is built to the insertion delay of the
 core tree at the register unit. The insertion delays of run signoff-1 are given
 in the following table. The mean arrival is sign-off's, over all registers of
 the clock. The least and most are the minimum and maximum clock tree paths of
-the timing models. The top level's clock tree should place each pin's arrival
+the timing models (early and late, with the derates of sign-off). The top level's clock tree should place each pin's arrival
 so that the block's mean arrivals line up with its own registers.
 
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 Corner  core_clk    core_clk    core_clk    csr_clk     csr_clk     csr_clk
         mean (ps)   least (ps)  most (ps)   mean (ps)   least (ps)  most (ps)
 ======  ==========  ==========  ==========  ==========  ==========  ==========
-SS      481         353         542         536         523         535
-TT      356         266         400         395         386         395
-FF      286         216         320         311         305         311
+SS      481         335         569         536         497         561
+TT      356         252         420         395         367         415
+FF      286         205         336         311         290         327
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The largest register skew that sign-off reports is 127 ps (run signoff-1).
@@ -299,108 +301,128 @@ read there.
 Timing models
 =============
 
-Each timing model is written by ``write_timing_model`` of OpenROAD 26Q2 from
-the final database with the delivered SPEF, in a session that loads only its
-own corner. With several corners loaded, the fast model takes the slow
-corner's clock-to-output and hides hold misses at the top level. The
-functional constraints are read without the driving cells of the inputs, so
-the input arcs hold no driver delay, and the top level adds its own drivers.
-Each input with logic behind it has a setup and a hold arc to its clock pin
-(the reset inputs a setup arc only), each output one clock-to-output arc, and each clock pin its least and most
-insertion delay as clock tree paths.
+Each corner has two timing models of the block, which the top level reads
+together as the corner's max and min libraries::
 
-The check below found two limits of the models as the tool writes them, and
-each model's header states both.
+    read_liberty -corner SS -max snoop_filter_SS_late.lib
+    read_liberty -corner SS -min snoop_filter_SS_early.lib
 
-* The input arcs are nominal at their corner. The tool leaves the 5% derates
-  on cells and nets and the 10% derate on the fakeram macros out of them,
-  although the session reads them: the arcs equal those of the flat block
-  timed without derates to within 0.1 ps (SS, run signoff-1). Setup and hold
-  of the inputs therefore read 21 to 47 ps optimistic at SS.
-* Each output has one arc, which holds the longest clock to output. The
-  shortest is not modelled, so a hold check at the top level on a block output
-  reads optimistic, by up to 278 ps at ``req_ready`` (SS, run signoff-1).
+The late model serves setup and the early model hold. Both hold the same
+setup and hold arcs of the inputs and the same clock tree paths of the clock
+pins. In the late model each output's clock-to-output table holds the longest
+path from its clock pin, and in the early model the shortest. Each input with
+logic behind it has a setup and a hold arc to its clock pin (the reset inputs
+a setup arc only), and each clock pin its least and most insertion delay as
+clock tree paths. All arcs are measured from the clock pins, so the top level
+adds its own clock tree, uncertainty, input drivers and output loads.
 
-A derate set on the block's instance at the top level scales each arc as a
-whole and does not reproduce the derates inside, whose share of an arc
-depends on the clock and data paths behind it. The models therefore serve the
-top level's floorplan and early timing, with the differences below as margin.
-The top level's sign-off must time the block flat, from the delivered netlist
-and SPEF with the block's written SDC, as sign-off times a hierarchy. Arcs
-through the fakeram macros rest on their single typical view and are
-estimates.
+The sign-off derates are folded into every arc: 5% early and late on cells
+and nets, and 10% on the fakeram macros. Arcs through the fakeram macros rest
+on their single typical view and are estimates.
+
+Both models of a corner are written in one session that loads that corner
+alone, from the final database with the delivered SPEF, the clocks at the
+block's pins and ``scan_en`` at 0. With several corners loaded, the fast model
+takes the slow corner's clock-to-output and hides hold misses at the top level.
+``write_timing_model`` of OpenROAD 26Q2 leaves the session's derates out of
+every arc and writes only the longest clock to output, so the session builds
+the models in three steps.
+
+1. Each clock-to-output table is filled from the block's derated timing at the
+   table's own load indices, with the longest path for the late model and the
+   shortest for the early model.
+2. The delays are written as SDF, scaled there by the early and late derates,
+   read back, and the derates are set to 1. The worst setup and hold slacks
+   inside the block must be the same before and after, to within 0.5 ps, or
+   the writer stops. The timing checks are left out of the SDF, so that the
+   libraries give them at each path's slews as before.
+3. ``write_timing_model`` then writes the setup, hold and clock tree arcs from
+   the derated delays, and the clock-to-output tables of step 1 replace its
+   own.
+
+The models are written without input drivers and without output loads, since
+the tool folds an input's driving cell into every arc and an output's load
+into every clock-to-output table, and the top level then adds its own on top.
+The output transitions are the tool's, from the nominal delays of the driving
+cell, and are not derated.
 
 Check against the flat block
 ----------------------------
 
-Each model is checked against the flat routed block at its corner. The check
-times a few ports of each channel twice, on the final database with the
-delivered SPEF and the sign-off derates, and on the model alone in a wrapper
-with the same ports. Both sessions put the clocks at the block's pins, set
-every checked port delay to 0, hold ``scan_en`` at 0 and load each output with
-10 fF. Each slack is turned into the arc that it measures: the setup and hold
-times of an input, and the longest and shortest clock to output of an output.
-A model passes when every arc is within 5 ps of the flat block, below the
-8 ps hold uncertainty. The models of run signoff-1 fail the check at every
-corner, for the two reasons above. The figures are given in the following
-table, in picoseconds, with the flat block first and the model second at each
-corner.
+Each corner's two models are checked against the flat routed block at that
+corner. The check times a few ports of each channel twice, on the final
+database with the delivered SPEF and the sign-off derates, and on the two
+models alone in a wrapper with the same ports, read as the max and min
+libraries. Both sessions put the clocks at the block's pins, set every checked
+port delay to 0, hold ``scan_en`` at 0 and load each output with 10 fF. Each
+slack is turned into the arc that it measures: the setup and hold times of an
+input, and the longest and shortest clock to output of an output. A corner
+passes when every arc is within 5 ps of the flat block, below the 8 ps hold
+uncertainty.
+
+The models of run signoff-1 as ``write_timing_model`` writes them, one model a
+corner, missed the check by up to 291 ps at SS, 226 ps at TT and 191 ps at FF.
+Their input arcs lacked the derates, each output held only its longest clock
+to output, and each output table counted a 10 fF load twice. The models
+written as above pass at every corner. The figures are given in the following
+table, in picoseconds, with the flat block first and the models second at
+each corner.
 
 ====================  =========  =======  =======  =======  =======  =======  =======
 Port                  Arc        SS                TT                FF
                                  flat     model    flat     model    flat     model
 ====================  =========  =======  =======  =======  =======  =======  =======
-``req_valid``         setup      -1.9     -42.9    -28.2    -58.0    -39.0    -62.6
-``req_valid``         hold       363.0    341.9    273.6    257.9    220.6    208.0
-``req_data[0]``       setup      -263.0   -293.6   -205.6   -227.9   -170.2   -187.7
-``req_data[0]``       hold       416.8    388.2    310.6    289.5    253.1    236.3
-``req_data[63]``      setup      -234.9   -266.9   -193.9   -216.9   -166.2   -184.1
-``req_data[63]``      hold       350.6    319.2    270.0    246.6    227.5    209.2
-``req_ready``         c2o max    877.9    863.5    653.0    639.8    524.9    512.5
-``req_ready``         c2o min    581.4    859.3    426.1    634.9    335.6    508.9
-``rsp_ready``         setup      107.6    61.0     31.1     -1.9     -7.7     -33.0
-``rsp_ready``         hold       351.2    321.6    274.9    253.0    232.4    214.9
-``rsp_valid``         c2o max    944.2    926.1    708.4    692.1    573.9    558.7
-``rsp_valid``         c2o min    615.1    905.8    453.3    679.4    359.0    550.1
-``rsp_data[0]``       c2o max    741.7    734.2    542.8    533.7    431.2    423.1
-``rsp_data[0]``       c2o min    646.9    723.7    476.2    533.1    376.5    419.1
-``rsp_data[89]``      c2o max    656.8    652.0    478.4    472.9    376.5    370.8
-``rsp_data[89]``      c2o min    570.7    641.5    418.1    468.8    330.7    369.2
-``snp_ready``         setup      17.8     -21.8    1.0      -28.1    -3.9     -27.3
-``snp_ready``         hold       303.1    270.9    224.9    200.3    184.2    164.8
-``snp_valid``         c2o max    869.2    836.4    677.2    651.1    569.1    546.9
-``snp_valid``         c2o min    584.3    825.3    442.2    640.8    361.6    536.1
-``snp_data[0]``       c2o max    594.8    593.3    443.9    440.2    357.4    352.9
-``snp_data[0]``       c2o min    512.4    584.0    385.5    437.0    312.3    352.0
-``snp_data[114]``     c2o max    706.7    700.4    525.2    517.1    422.4    414.4
-``snp_data[114]``     c2o min    613.0    691.4    458.9    516.5    367.9    412.0
-``s_axi_awvalid``     setup      -199.2   -238.8   -168.5   -196.6   -142.7   -164.4
-``s_axi_awvalid``     hold       446.8    414.0    337.6    313.7    271.2    252.6
-``s_axi_wdata[0]``    setup      -328.6   -362.1   -257.2   -281.3   -209.0   -227.8
-``s_axi_wdata[0]``    hold       438.4    405.7    335.3    311.1    270.7    251.9
-``s_axi_araddr[11]``  setup      -144.2   -186.5   -112.8   -143.8   -89.8    -114.3
-``s_axi_araddr[11]``  hold       415.6    381.0    314.6    289.4    252.3    232.6
-``s_axi_awready``     c2o max    803.7    788.6    580.8    569.3    448.7    439.3
-``s_axi_awready``     c2o min    663.1    785.3    482.0    566.2    373.5    436.6
-``s_axi_bvalid``      c2o max    756.4    742.6    547.8    537.3    424.2    415.6
-``s_axi_bvalid``      c2o min    638.8    738.1    464.9    535.1    361.1    414.3
-``s_axi_rdata[0]``    c2o max    716.9    709.6    520.8    513.5    404.0    397.2
-``s_axi_rdata[0]``    c2o min    629.9    701.5    459.2    509.9    357.6    395.7
-``scan_in[0]``        setup      -143.2   -175.9   -105.0   -130.3   -84.7    -105.7
-``scan_in[0]``        hold       259.4    226.2    193.1    167.5    159.2    137.9
-``scan_in[15]``       setup      -342.1   -375.1   -264.6   -288.3   -215.7   -234.1
-``scan_in[15]``       hold       447.8    415.4    341.1    317.0    274.6    256.0
-``scan_out[0]``       c2o max    641.1    662.4    471.3    482.5    375.1    380.9
-``scan_out[0]``       c2o min    554.7    640.1    409.7    471.3    327.3    375.1
-``scan_out[15]``      c2o max    704.1    724.1    513.2    523.7    400.1    405.6
-``scan_out[15]``      c2o min    616.6    706.1    451.3    514.6    353.4    401.0
+``req_valid``         setup      -1.9     -1.9     -28.2    -28.2    -39.0    -39.0
+``req_valid``         hold       363.0    363.0    273.6    273.6    220.6    220.5
+``req_data[0]``       setup      -263.0   -263.0   -205.6   -205.6   -170.2   -170.2
+``req_data[0]``       hold       416.8    416.8    310.6    310.6    253.1    253.1
+``req_data[63]``      setup      -234.9   -234.9   -193.9   -193.9   -166.2   -166.2
+``req_data[63]``      hold       350.6    350.7    270.0    270.0    227.5    227.5
+``req_ready``         c2o max    877.9    877.4    653.0    652.5    524.9    524.4
+``req_ready``         c2o min    581.4    581.0    426.1    425.8    335.6    335.1
+``rsp_ready``         setup      107.6    107.6    31.1     31.1     -7.7     -8.5
+``rsp_ready``         hold       351.2    351.3    274.9    274.9    232.4    232.4
+``rsp_valid``         c2o max    944.2    941.7    708.4    706.1    573.9    571.6
+``rsp_valid``         c2o min    615.1    613.2    453.3    451.5    359.0    356.9
+``rsp_data[0]``       c2o max    741.7    741.1    542.8    542.3    431.2    430.7
+``rsp_data[0]``       c2o min    646.9    646.4    476.2    475.7    376.5    376.0
+``rsp_data[89]``      c2o max    656.8    654.6    478.4    476.3    376.5    374.5
+``rsp_data[89]``      c2o min    570.7    569.0    418.1    416.5    330.7    329.1
+``snp_ready``         setup      17.8     17.5     1.0      0.5      -3.9     -3.9
+``snp_ready``         hold       303.1    303.1    224.9    224.9    184.2    184.2
+``snp_valid``         c2o max    869.2    868.5    677.2    676.4    569.1    568.3
+``snp_valid``         c2o min    584.3    583.6    442.2    441.5    361.6    360.9
+``snp_data[0]``       c2o max    594.8    594.1    443.9    443.2    357.4    356.9
+``snp_data[0]``       c2o min    512.4    511.8    385.5    385.0    312.3    311.7
+``snp_data[114]``     c2o max    706.7    706.0    525.2    524.7    422.4    421.8
+``snp_data[114]``     c2o min    613.0    612.5    458.9    458.3    367.9    367.3
+``s_axi_awvalid``     setup      -199.2   -199.2   -168.5   -168.5   -142.7   -142.7
+``s_axi_awvalid``     hold       446.8    446.8    337.6    337.6    271.2    271.2
+``s_axi_wdata[0]``    setup      -328.6   -328.6   -257.2   -257.2   -209.0   -209.0
+``s_axi_wdata[0]``    hold       438.4    438.4    335.3    335.3    270.7    270.7
+``s_axi_araddr[11]``  setup      -144.2   -144.6   -112.8   -113.5   -89.8    -89.8
+``s_axi_araddr[11]``  hold       415.6    415.6    314.6    314.6    252.3    252.3
+``s_axi_awready``     c2o max    803.7    803.3    580.8    580.3    448.7    448.2
+``s_axi_awready``     c2o min    663.1    662.7    482.0    481.5    373.5    373.1
+``s_axi_bvalid``      c2o max    756.4    756.0    547.8    547.3    424.2    423.7
+``s_axi_bvalid``      c2o min    638.8    638.4    464.9    464.5    361.1    360.7
+``s_axi_rdata[0]``    c2o max    716.9    716.3    520.8    520.2    404.0    403.4
+``s_axi_rdata[0]``    c2o min    629.9    629.4    459.2    458.7    357.6    357.1
+``scan_in[0]``        setup      -143.2   -143.2   -105.0   -105.0   -84.7    -84.7
+``scan_in[0]``        hold       259.4    259.4    193.1    193.1    159.2    159.2
+``scan_in[15]``       setup      -342.1   -342.1   -264.6   -264.5   -215.7   -215.7
+``scan_in[15]``       hold       447.8    447.8    341.1    341.1    274.6    274.6
+``scan_out[0]``       c2o max    641.1    644.9    471.3    471.7    375.1    373.7
+``scan_out[0]``       c2o min    554.7    556.3    409.7    409.7    327.3    326.3
+``scan_out[15]``      c2o max    704.1    707.1    513.2    513.8    400.1    399.4
+``scan_out[15]``      c2o min    616.6    617.9    451.3    451.4    353.4    352.8
 ====================  =========  =======  =======  =======  =======  =======  =======
 
-The input arcs differ from the flat block by about 5% of the clock and data
-paths behind them, which is the derate that the tool leaves out. At
-``req_ready``, ``rsp_valid`` and ``snp_valid`` a second, much shorter register
-path reaches the pin, so their shortest clock to output lies 280 to 330 ps
-below the longest at SS, and the model holds the longest alone.
+The input arcs agree to within 1 ps. The larger differences lie at the
+outputs, where the models interpolate linearly between the load indices of
+each output's driving cell, 5.76 and 11.52 fF around the checked 10 fF. The
+largest, 3.8 ps at SS, is at ``scan_out[0]``, whose net also feeds logic
+inside the block.
 
 Pin-order file and cell-list script
 ===================================
@@ -430,9 +452,10 @@ table, with the run or review case that records each.
 =============================================  =================================================  ==============
 Weakness                                       Consequence for the top level                      Record
 =============================================  =================================================  ==============
-Timing models without the sign-off derates     Early timing only, with the check's differences    signoff-1
-on input arcs, one arc for each output          as margin. Sign-off at the top times the block
-                                                flat
+Timing models checked at 44 arcs of 22 ports   Read both models of a corner, late as max and      signoff-1
+at 10 fF, output tables interpolated between   early as min. Output loads far from the checked
+the driver's load indices, output transitions  10 fF and input slews are not checked. Sign-off
+not derated                                    at the top times the block flat
 Setup misses by 24.1 ps at SS inside bank 3    None at the ports. The block's own closure is      signoff-1
 and bank 2 (tag stage to vector stage)         open, and paths through the macros are estimates
 Hold misses at SS, TT and FF, up to 19.0 ps,   None at the ports. The views may change once the   signoff-1

@@ -51,7 +51,7 @@ VIEWS_SPEF   = $(VIEWS_DIR)/snoop_filter.spef
 VIEWS_V      = $(VIEWS_DIR)/snoop_filter.v
 
 VIEWS = $(addprefix $(VIEWS_DIR)/snoop_filter,.gds .lef .v .spef) \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/snoop_filter_$(corner).lib) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/snoop_filter_$(corner)_late.lib $(VIEWS_DIR)/snoop_filter_$(corner)_early.lib) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/snoop_filter_$(mode).sdc) \
 	$(VIEWS_DIR)/pin_order.cfg $(VIEWS_DIR)/cell_list.py
 
@@ -121,8 +121,14 @@ $(VIEWS_SPEF): $(VIEWS_ODB) $(VIEWS_RULES) flow/views.tcl
 # Timing models and constraints
 # ------------------------------------------------------------------------------
 
-$(VIEWS_DIR)/snoop_filter_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) $(VIEWS_SDC_FILES) flow/views.tcl
-	$(call views_run,liberty,$*,$(VIEWS_MODEL_SDC),)
+# One session writes both models of a corner, the late one under its own
+# name and the early one beside it.
+$(VIEWS_DIR)/snoop_filter_%_late.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) flow/views.tcl
+	$(call views_run,liberty,$*,$(VIEWS_MODEL_SDC),VIEW_EARLY_OUTPUT=$(abspath $(VIEWS_DIR)/snoop_filter_$*_early.lib).part)
+	mv $(VIEWS_DIR)/snoop_filter_$*_early.lib.part $(VIEWS_DIR)/snoop_filter_$*_early.lib
+
+$(VIEWS_DIR)/snoop_filter_%_early.lib: $(VIEWS_DIR)/snoop_filter_%_late.lib
+	@test -f $@ || { echo "$@ is missing: remove $< to write both models again."; exit 1; }
 
 # The port budgets' reference register is chosen over the three corners at once.
 $(VIEWS_DIR)/snoop_filter_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC_FILES) flow/views.tcl
@@ -151,10 +157,10 @@ $(VIEWS_DIR)/cell_list.py: scripts/cell_list.py
 $(VIEWS_DIR)/check/flat_%.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) flow/views.tcl
 	$(call views_run,check_flat,$*,$(VIEWS_MODEL_SDC),)
 
-# The model is timed in OpenSTA alone, because openroad reads a netlist only
-# against a technology, and the model has none.
-$(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/snoop_filter_%.lib $(VIEWS_DIR)/check/flat_%.txt $(VIEWS_V) $(VIEWS_MODEL_SDC) flow/views.tcl
-	$(call views_run,check_model,$*,$(VIEWS_MODEL_SDC),VIEW_MODEL=$(abspath $<) VIEW_FLAT=$(abspath $(word 2,$^)),sta)
+# The models are timed in OpenSTA alone, because openroad reads a netlist only
+# against a technology, and the models have none.
+$(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/snoop_filter_%_late.lib $(VIEWS_DIR)/snoop_filter_%_early.lib $(VIEWS_DIR)/check/flat_%.txt $(VIEWS_V) $(VIEWS_MODEL_SDC) flow/views.tcl
+	$(call views_run,check_model,$*,$(VIEWS_MODEL_SDC),VIEW_MODEL="$(abspath $(wordlist 1,2,$^))" VIEW_FLAT=$(abspath $(word 3,$^)),sta)
 	@tail -n 1 $@
 
 # ------------------------------------------------------------------------------

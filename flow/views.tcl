@@ -177,60 +177,247 @@ proc read_timing {corners sdc} {
 }
 
 # ==============================================================================
-# Timing model
+# Timing models
 # ==============================================================================
 
-# The header states the corner and the sign-off derates as read. The model
-# check found that write_timing_model leaves them out of the input arcs and
-# writes one arc for each output, so the header says so rather than letting
-# the top level take the model as derated.
+# Each corner gets a late model, read by the top level for max paths, and an
+# early model, read for min paths. write_timing_model leaves the session's
+# set_timing_derate out of every arc and writes only the longest clock to
+# output, so the derates are folded into the delays by SDF, and the output
+# tables are filled from the block's own timing.
+
+# Derates as read
+# Only whole-block derates on cells and nets and derates on library cells can
+# be folded. Any other form stops the writer.
+proc read_derates {scratch} {
+  write_sdc -no_timestamp $scratch
+  set constraints [open $scratch]
+  set lines [lsearch -all -inline [split [read $constraints] "\n"] set_timing_derate*]
+  close $constraints
+  file delete $scratch
+
+  set factors [dict create cell {early 1.0 late 1.0} net {early 1.0 late 1.0}]
+  foreach line [lsort -unique $lines] {
+    if {![regexp {^set_timing_derate( -cell_delay| -net_delay)? -(early|late) ([0-9.]+)( \[get_lib_cells \{\S+/(\S+)\}\])?$} \
+            $line -> type side value -> master]} {
+      fail 959 "The derate '$line' cannot be folded into the timing model."
+    }
+    if {$master ne "" && $type ne " -cell_delay"} {
+      fail 959 "The derate '$line' cannot be folded into the timing model."
+    }
+    if {$master ne ""} {
+      if {![dict exists $factors $master]} {
+        dict set factors $master [dict get $factors cell]
+      }
+      dict set factors $master $side $value
+    } else {
+      foreach kind [expr {$type eq "" ? {cell net} : [string range $type 2 end-6]}] {
+        dict set factors $kind $side $value
+      }
+    }
+  }
+  return [list $lines $factors]
+}
+
+# Derated SDF
+# The early factor scales the min delay of each arc and the late factor the
+# max, as the timer derates early and late paths. The timing checks are left
+# out, so the timer takes them from the libraries at the slews of each path,
+# as before; the file holds one value for each check, and read back it moved
+# hold slack by 1 ps.
+proc derate_sdf {source_file target_file factors} {
+  set source [open $source_file]
+  set target [open $target_file w]
+  set number {\((-?[0-9.]+)::(-?[0-9.]+)\)}
+  set kind net
+  set depth 0
+  while {[gets $source line] >= 0} {
+    if {$depth || [string trim $line] eq "(TIMINGCHECK"} {
+      incr depth [expr {[string length $line] - [string length [string map {( {}} $line]]}]
+      incr depth [expr {[string length [string map {) {}} $line]] - [string length $line]}]
+      continue
+    }
+    if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> master]} {
+      set kind [expr {[dict exists $factors $master] ? $master : "cell"}]
+    } elseif {[string first IOPATH $line] >= 0 || [string first INTERCONNECT $line] >= 0} {
+      set factor [dict get $factors [expr {[string first IOPATH $line] >= 0 ? $kind : "net"}]]
+      set map {}
+      foreach {triple min max} [regexp -all -inline $number $line] {
+        lappend map $triple [format "(%.4f::%.4f)" \
+          [expr {$min * [dict get $factor early]}] [expr {$max * [dict get $factor late]}]]
+      }
+      set line [string map $map $line]
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+}
+
+# Output tables of a written model: pin, clock pin and load index of each
+# clock-to-output table
+proc model_outputs {file} {
+  set model [open $file]
+  set outputs {}
+  set pin ""
+  set table ""
+  while {[gets $model line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set clock ""
+    } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+    } elseif {$table ne "" && [regexp {index_1\("([^"]+)"\)} $line -> loads]} {
+      if {[dict exists $outputs $pin clock] && [dict get $outputs $pin clock] ne $clock} {
+        fail 960 "$pin has clock-to-output arcs from two clocks, which the writer does not fill."
+      }
+      dict set outputs $pin clock $clock
+      dict set outputs $pin $table [lmap load [split $loads ,] {string trim $load}]
+      set table ""
+    }
+  }
+  close $model
+  return $outputs
+}
+
+# Model text with each output table of the given side replaced
+proc fill_outputs {text outputs delays side} {
+  set lines {}
+  set pin ""
+  set table ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+      if {![dict exists $outputs $pin $table]} {
+        set table ""
+      }
+    } elseif {$table ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+      set transition [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      set values [lmap load [dict get $outputs $pin $table] {
+        format %.5f [dict get $delays $pin $side $transition $load]
+      }]
+      set line "${indent}values(\"[join $values ,]\");"
+      set table ""
+    }
+    lappend lines $line
+  }
+  return [join $lines "\n"]
+}
+
 if {$view eq "liberty"} {
   set corner [lindex $corners 0]
-  read_timing $corner $::env(VIEW_SDC)
+  set cell [$block getName]
+  read_spef -corner $corner $::env(VIEW_SPEF)
+  read_sdc $::env(VIEW_SDC)
+  lassign [read_derates $output.sdc] derate_lines factors
+  set setup_slack [worst_slack -max]
+  set hold_slack  [worst_slack -min]
   report_worst_slack -max
   report_worst_slack -min
 
-  write_sdc -no_timestamp $output.sdc
-  set derates {}
-  set constraints [open $output.sdc]
-  foreach line [split [read $constraints] "\n"] {
-    if {[string match "set_timing_derate*" $line] && $line ni $derates} {
-      lappend derates $line
+  # Clock to output
+  # Each output table is filled at its own load indices from the derated
+  # timing, the late model with the longest path and the early model with the
+  # shortest, with the output delay at 0 from the clock at the pin.
+  write_timing_model -scene $corner -library_name $cell -cell_name $cell $output.nominal
+  set outputs [model_outputs $output.nominal]
+  file delete $output.nominal
+  set loads {}
+  dict for {pin table} $outputs {
+    set_output_delay 0 -clock [get_clocks [dict get $table clock]] [get_ports $pin]
+    lappend loads {*}[dict get $table cell_rise] {*}[dict get $table cell_fall]
+  }
+  set ports [get_ports [dict keys $outputs]]
+  set delays {}
+  foreach load [lsort -real -unique $loads] {
+    set_load $load $ports
+    foreach side {max min} {
+      foreach transition {rise fall} {
+        set ends [find_timing_paths -${transition}_to $ports -path_delay $side \
+                    -group_path_count [llength $ports] -endpoint_path_count 1]
+        foreach end $ends {
+          set pin [get_full_name [get_property $end endpoint]]
+          set period [get_property [get_clocks [dict get $outputs $pin clock]] period]
+          set slack [get_property $end slack]
+          dict set delays $pin $side $transition $load [expr {$side eq "max" ? $period - $slack : $slack}]
+        }
+      }
     }
   }
-  close $constraints
-  file delete $output.sdc
+  dict for {pin table} $outputs {
+    foreach side {max min} {
+      foreach transition {rise fall} {
+        foreach load [dict get $table cell_$transition] {
+          if {![dict exists $delays $pin $side $transition $load]} {
+            fail 961 "No $side path reaches $pin ($transition) at $load fF, so its table cannot be filled."
+          }
+        }
+      }
+    }
+  }
+  set_load 0 $ports
+  unset_output_delay $ports
 
-  set library [$block getName]_$corner
-  write_timing_model -scene $corner -library_name $library -cell_name [$block getName] $output.model
-
-  set header [list \
-    "Timing model of [$block getName] at corner $corner, written by write_timing_model of OpenROAD [ord::openroad_version]" \
-    "from [file tail $::env(VIEW_ODB)] with [file tail $::env(VIEW_SPEF)] and the functional constraints without input drivers." \
-    "Cell libraries: [lmap file $::env(VIEW_LIBS_$corner) {file tail $file}]" \
-    "Sign-off times the block with these derates:" \
-    {*}[lmap line $derates {string cat "  " $line}] \
-    "This version of write_timing_model leaves them out, so the setup and hold arcs of the inputs are nominal at this corner." \
-    "Each output has one arc, the longest clock to output, so the shortest is not modelled and hold at the top level reads optimistic." \
-    "The check against the flat block (check/model_$corner.rpt) gives the differences." \
-    "The fakeram macros have one typical view for every corner, so arcs through them are estimates."]
+  # Setup, hold and clock tree paths
+  # The derates are folded into min and max delays by SDF and then set to 1,
+  # so write_timing_model sees the derated delays. The worst slacks before and
+  # after must agree, or the folding has lost an arc.
+  write_sdf -scene $corner -no_timestamp -no_version -digits 4 $output.nominal.sdf
+  derate_sdf $output.nominal.sdf $output.sdf $factors
+  file delete $output.nominal.sdf
+  read_sdf -scene $corner $output.sdf
+  file delete $output.sdf
+  dict for {kind factor} $factors {
+    foreach side {early late} {
+      if {$kind in {cell net}} {
+        set_timing_derate -$side -${kind}_delay 1.0
+      } else {
+        set_timing_derate -$side -cell_delay 1.0 [get_lib_cells */$kind]
+      }
+    }
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  foreach {before after} [list $setup_slack [worst_slack -max] $hold_slack [worst_slack -min]] {
+    if {abs($before - $after) > 0.5} {
+      fail 962 "The worst slack is $after ps with the derates folded into SDF and $before ps with them read, so the folding is incomplete."
+    }
+  }
+  write_timing_model -scene $corner -library_name $cell -cell_name $cell $output.model
   set model [open $output.model]
   set text [read $model]
   close $model
-  set comment "Corner $corner. Input arcs without the sign-off derates, one arc for each output (longest). See the header."
+  file delete $output.model
+
+  # Late and early models
   if {![regexp -indices {comment\s*:\s*"";} $text place]} {
     fail 958 "write_timing_model wrote no library comment to fill."
   }
-  set text [string replace $text {*}$place "comment : \"$comment\";"]
-  set target [open $output w]
-  puts $target "/*"
-  foreach line $header {
-    puts $target " * $line"
+  set sources [list \
+    "Written by write_timing_model of OpenROAD [ord::openroad_version] from [file tail $::env(VIEW_ODB)] with [file tail $::env(VIEW_SPEF)]," \
+    "with the clocks at the block's pins, scan_en at 0, no input driver and no output load." \
+    "Cell libraries: [lmap file $::env(VIEW_LIBS_$corner) {file tail $file}]" \
+    "The sign-off derates below are folded into every arc:" \
+    {*}[lmap line $derate_lines {string cat "  " $line}] \
+    "Setup, hold and clock tree arcs come from the derated delays, and each clock-to-output table from the" \
+    "derated timing of the block at its load indices. The output transitions are the tool's, without derate." \
+    "The fakeram macros have one typical view for every corner, so arcs through them are estimates."]
+  foreach {side role file} [list max late $output min early $::env(VIEW_EARLY_OUTPUT)] {
+    set header [list \
+      "[string totitle $role] timing model of $cell at corner $corner, for the top level's $side paths." \
+      {*}$sources \
+      "Its check against the flat block is check/model_$corner.rpt."]
+    set comment "Corner $corner, $role model ($side paths), sign-off derates folded in. See the header."
+    set body [string replace $text {*}$place "comment : \"$comment\";"]
+    regsub {library \([^)]*\)} $body "library (${cell}_${corner}_$role)" body
+    set target [open $file w]
+    puts $target "/*"
+    foreach line $header {
+      puts $target " * $line"
+    }
+    puts $target " */"
+    puts -nonewline $target [fill_outputs $body $outputs $delays $side]
+    close $target
   }
-  puts $target " */"
-  puts -nonewline $target $text
-  close $target
-  file delete $output.model
 }
 
 # ==============================================================================
@@ -250,10 +437,12 @@ if {$view eq "sdc"} {
 # ==============================================================================
 
 # A few ports of each channel are timed on the flat routed block and on the
-# model, with the clocks at the block's pins and port delays of 0 on both
-# sides. The check turns each slack into the arc that the model should hold:
-# setup and hold for an input, the longest and shortest clock to output for an
-# output. Uncertainty is added back, so the figures compare with the model.
+# models, with the clocks at the block's pins and port delays of 0 on both
+# sides. The late model serves the max paths and the early model the min
+# paths, as the top level reads them. The check turns each slack into the arc
+# that the models should hold: setup and hold for an input, the longest and
+# shortest clock to output for an output. Uncertainty is added back, so the
+# figures compare with the models.
 set check_ports {
   req_valid req_data[0] req_data[63] req_ready
   rsp_ready rsp_valid rsp_data[0] rsp_data[89]
@@ -296,8 +485,7 @@ proc check_arcs {ports} {
 if {$view eq "check_flat"} {
   set corner [lindex $corners 0]
   read_spef -corner $corner $::env(VIEW_SPEF)
-  set ::clock_tree_built 1
-  set ::views_check flat
+  set ::views_session flat
   read_sdc $::env(VIEW_SDC)
   set target [open $output w]
   dict for {port arcs} [check_arcs $check_ports] {
@@ -312,7 +500,9 @@ if {$view eq "check_flat"} {
 # from the netlist view.
 if {$view eq "check_model"} {
   set corner [lindex $corners 0]
-  read_liberty -corner $corner $::env(VIEW_MODEL)
+  lassign $::env(VIEW_MODEL) late early
+  read_liberty -corner $corner -max $late
+  read_liberty -corner $corner -min $early
 
   set netlist [open $::env(VIEW_NETLIST)]
   set declarations {}
@@ -335,7 +525,7 @@ if {$view eq "check_model"} {
   read_verilog $output.wrapper.v
   link_design snoop_filter_wrapper
 
-  set ::views_check model
+  set ::views_session model
   read_sdc $::env(VIEW_SDC)
   set model_arcs [check_arcs $check_ports]
 

@@ -9,11 +9,20 @@ ASAP7 with the yield-approved cell list at 900 MHz, with 20 SRAM macros. The
 design is described in the specification (`doc/spec.rst`) and its ports and
 registers in the interface (`doc/interface.rst`).
 
-![Routed block](runs/signoff-1.png)
+The block is not signed off. Its last full sign-off run (signoff-1) failed
+on timing, slew, one clock pin, the port buffers, the drop on VSS and twelve
+routing markers, each listed in `signoff/pending`. The fixes of every class
+are in the flow and the RTL, and a rebuild from synthesis that carries them
+has reached global routing (grt-4); detailed routing, the ECO stage and
+sign-off of that rebuild are the next work.
 
-The picture shows the routed block of run signoff-1: the four bank columns of
-macros along the south edge, the rows between and above them covered by
-cells and fill, and the M8 and M9 supply straps.
+![Routed block by unit](runs/signoff-1-units.png)
+
+The picture shows the routed block of run signoff-1, with its standard cells
+coloured by unit: the four bank columns of macros along the south edge, each
+bank's logic in its channel and spreading north to the response and snoop
+queues under the north pin edge, and the registers beside the west pin edge.
+It is drawn by `flow/unit_picture.py` (`make unit-picture`).
 
 ## Targets and results
 
@@ -58,55 +67,55 @@ Closed:
   protocol models' findings (`model/`, `make model`).
 - RTL of every unit at full size, the reference model and the self-checking
   bench. `signoff run --only lock,design,bench` and `--only mutants,coverage`
-  pass.
-- Cell list and cell check, constraints for both modes, and the flow through
-  placement on the designed floorplan, with scan flops swapped and sixteen
-  chains stitched, each ending within 53 um of the west edge.
-- The planned clock tree: SRAM clock pins hung 80 ps ahead of their bank's
-  flops, LVT clock cells, and the csr_clk tree matched to the core tree
-  (cts-3). A clean checkout was built through global routing with setup and
-  hold met on estimated parasitics and no overflow (route-1). Global routing
-  is a stage of its own, so detailed routing starts again from its database.
-- The own scan shift simulation and four-state check, each shown failing on
-  a broken case (own-2).
-- Detailed routing, the GDS and the first full sign-off (signoff-1): a
-  clean checkout's build routed to 12 markers, streamed to GDS, and judged by
-  `signoff run` with every check in both modes at three corners. 23 checks
-  pass, among them drc, lvs, equiv, rtl, gatesim on the final netlist,
-  crossings, power and the goals. The own scripts pass on the routed design,
-  and the hand-off views (`make handoff`) were built from it.
-- RTL freeze. The RTL is frozen as it stands at commit c1c8d75, unchanged
-  since, because no run, review row or failing test has called for a change
-  (gate-level simulation of the synthesized netlist, the four-state check, the
-  scan shift and the clock-tree and routing runs). From here an RTL change
-  needs a reason from a report, a review or a failing test. The outline that
-  the 53% starting utilization gives, a die of 443.16 by 222.16 um
-  (98,452 um2, derived in the specification's Floorplan section), is a goal
-  on `die_area_um2` (at most 98,453 um2) in the locked limits. CI runs coverage.
+  pass (bench-3: 50 of 50 mutants, 98.8% lines, 98.2% branches).
+- Cell list and cell check, constraints for both modes, the designed
+  floorplan, the planned clock tree, detailed routing, the GDS and the first
+  full sign-off (signoff-1, commit 9fc5b96), where 23 checks passed.
+- RTL freeze at commit c1c8d75, with one change since for review finding D1
+  (commit 43c1727): the AXI slave takes the synchronized core reset and drops
+  its readys at the next csr_clk edge, and the core logic takes the reset two
+  core cycles later, so no transfer is accepted while the core logic is in
+  reset. The minimum `core_rst_n` length is now 5 core cycles. The resets run
+  starts a core reset in each of 26 core cycles around a write and a read.
+- Cause fixes of the seven failing classes of signoff-1, each in
+  `doc/design_review.rst` (closure table):
+  - scan chains stitched by clock-gate group (84 crossings, each SI pin at a
+    crossing on a branch buffer of its own), a port buffer on every
+    `scan_out`, and a planned `scan_en` tree of 984 buffers;
+  - a leaf buffer of its own for each reset synchronizer (cts-4), and the
+    csr_clk chain stopped 60 ps short of the estimated core tree;
+  - repair margins derived from signoff-1's estimated against extracted
+    figures (hold 10 ps, setup 40 ps, slew 25%), and a third timing corner
+    (TT) in every repair;
+  - stacked macros 0.096 um apart with the seams blocked;
+  - M8 straps at 5.4 um, which bring the drop on signoff-1's placed design to
+    1.47% (VSS) and 1.78% (VDD) (ir-1);
+  - an ECO stage on the routed database (`make eco`), whose repair met setup
+    and hold at every corner on signoff-1's database with 209 cells (eco-1).
+- CI in two lanes at pinned thread counts (ci-5, ci-6).
+- Hand-off views with a late and an early Liberty model per corner, each
+  corner written in a session of its own, and checked against the flat
+  routed block of signoff-1 at 5 ps on 44 port arcs for setup and hold: the
+  largest difference is 3.8 ps at SS, 2.3 ps at TT and 2.2 ps at FF (views-2).
+  The first models missed by up to 291 ps (views-1), because
+  `write_timing_model` leaves out the derates and keeps one clock-to-output
+  arc per output; the writer now folds the derates into the delays and fills
+  the output tables from the block's own shortest and longest paths.
 
-Open (each failing item stands in `signoff/pending` with its figure and cause):
-- Timing on extracted parasitics: setup -24.1 ps on 60 endpoints into
-  v_sharers in banks 3 and 2, and hold -10 to -19 ps on 27 to 44
-  endpoints, most of them scan links into gated branches. The flow repaired
-  on estimated parasitics with a 10 ps hold margin, at SS and FF only.
-  These misses are to be repaired by an ECO stage on the routed database,
-  which does not exist yet.
-- 245 pins over the 320 ps slew limit at SS (15 at FF), one clock pin at
-  68.5 ps against 60 ps at TT (the core reset synchronizer's first flop, on
-  an upper tree net), and 13 scan_out ports with no port buffer.
-- Static drop on VSS is 3.22% against 3%, at bank 1's south macro.
-- 12 M4 spacing markers, one at each macro stacked on another, at the upper
-  macro's lowest pin. Detailed routing stops after iteration 6
-  (`flow/route.mk`). Iterations 3 to 6 took the markers from 76 to 12.
-- Detailed routing takes 2 h 47 min at 14 threads and 36.6 GB, most of it in
-  the first three iterations, which reroute the whole block.
-- Hold repair added 11,480 buffers, most of them on scan links between
-  flops of different gated branches, so the block holds 95,203 instances
-  against about 80,000 expected.
-- CI takes about 45 minutes against its 20-minute aim (run ci-2), with
-  placement about half of it.
-- Scan flops may be sized to RVT by repair (158 in place-3), which the
-  specification now allows, never to SLVT.
+Open (each failing item of signoff-1 stands in `signoff/pending` with its
+figure and cause):
+- The rebuild with every fix has not been routed. Its detailed route, the
+  ECO stage, the final stage and `make signoff` must run, and the pending
+  rows are to be closed from that run. Detailed routing took 2 h 47 min at 14
+  threads and 36.6 GB in signoff-1, and the ECO's detailed route takes in the
+  whole block again (about 33 GB after 20 min of its first iteration at 4
+  threads, eco-1), so each needs the machine to itself.
+- CI took 21.5 min (ci-6, on 8 cores beside the clock-tree stage) against
+  its 20-minute aim; an idle-machine figure has not been measured. The
+  critical lane is the flow through placement (951 s) followed by the
+  placed-design check (330 s).
+- Scan flops may be sized to RVT by repair, which the specification allows,
+  never to SLVT.
 - One mutant of the draw with `--seed 2` survives (`sf_csr.v`, write
   registers reloaded at every edge). It shows only with a `csr_rst_n` pulse of
   one `csr_clk` edge, below the specification's minimum (design review D3).
@@ -115,10 +124,9 @@ Open (each failing item stands in `signoff/pending` with its figure and cause):
   LVS deck, so LVS traced metal to the cells' pins; 304 of 58,047 compare
   points of the RTL check rest on 20,000 random cycles; the macros' power is
   the locked figure and their timing a single typical view.
-- Known weaknesses are listed in the design review table
-  (`doc/design_review.rst`), among them D1: the AXI slave can still accept a
-  transfer in the first csr_clk cycle of a core reset, and answers it with
-  SLVERR.
+- The RTL change for D1 has passed the bench, mutants, coverage and the
+  four-state check on RTL. Equivalence and gate-level simulation of the new
+  netlists run with the next `make signoff`.
 
 ## Sign-off
 
@@ -132,21 +140,23 @@ approved-cell list and SLVT share on every netlist (`scripts/check_cells.py`),
 the scan shift through every chain (`tests/scan/`), the four-state check after
 reset (`tests/xcheck/`), and the floorplan, pin and scan targets on the placed
 and routed databases (`flow/check_placed.tcl`). The read-to-write-back bound
-is a goal on the bench's `rmw_cycles` figure in `signoff/snoop_filter.toml`.
+is a goal on the bench's `bench_max_rmw_cycles` figure in the locked limits.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test command: bench, mutants, coverage, own checks, the flow through placement with the placed-design check, the scan shift and `signoff run --early` |
+| `make test` | The CI test command: bench, mutants, coverage and own checks beside the flow through placement, then the placed-design check, the scan shift and `signoff run --early` side by side |
 | `make bench` | `signoff run signoff/snoop_filter.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the same for mutants and coverage |
 | `make model` | the two Murphi models with rumur (outside CI) |
-| `make synth` ... `make final` | ORFS stages into `build/flow/`, a database after each |
+| `make synth` ... `make final` | ORFS stages into `build/flow/`, a database after each; `make eco` is the timing ECO on the routed database, between `route` and `final` |
 | `make own-checks` | the project's own scripts on their test cases |
 | `make scan-shift`, `make xcheck`, `make cell-checks` | scan shift, four-state check and approved-cell check on the built netlists |
-| `make signoff` | the whole build, every own script and `signoff run` with every check (about 3 h 30 min from the global route at 14 threads: routing 2 h 47 min, the sign-off run 42 min) |
+| `make signoff` | the whole build, every own script and `signoff run` with every check (from the global route at 14 threads: routing 2 h 47 min and the sign-off run 42 min in signoff-1, and the ECO stage, whose route was not yet timed) |
 | `make handoff` | the hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views-check` | each Liberty model against the flat routed block, at 5 ps |
+| `make unit-picture` | the layout picture by unit, from the final database |
 
 `build/` may be a link to a folder outside the checkout. A stage is rebuilt
 by make when its inputs change. CI places without timing-driven global
