@@ -47,6 +47,9 @@ signoff-1   9fc5b96   every check, both modes, three corners    FAIL: routing, i
 bench-3     43c1727   lock, design, bench; mutants; coverage    PASS, rmw 4, latency 6, 50 of 50 mutants,
                                                                 98.8% lines and 98.2% branches; the two D1
                                                                 bad-input patches fail the resets run
+gatesim-2   2d0f7dd   gatesim on synth-3's netlist (with the    12 of 12 runs PASS from four starts, resets run
+                        D1 change); equiv, rtl, structure,        included; the final item and the other checks
+                        crossings                                 stopped for want of a routed database (error)
 ==========  ========  ========================================  =============================================
 
 The project's own checks are given in the following table.
