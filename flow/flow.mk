@@ -48,13 +48,15 @@ floorplan: synth
 	flow/stamp.sh $(FLOW_RESULTS) record floorplan
 
 # CI runs the placed-design check beside the later steps (FLOW_PLACE_CHECK=0).
+# Otherwise it runs once for each placement, which its copy of the stamp marks.
 FLOW_PLACE_CHECK ?= 1
 
 place: floorplan
 	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) place
 	flow/stamp.sh $(FLOW_RESULTS) record place
-	$(if $(filter 1,$(FLOW_PLACE_CHECK)),$(MAKE) --no-print-directory flow-check)
+	$(if $(filter 1,$(FLOW_PLACE_CHECK)),cmp -s $(FLOW_RESULTS)/.stamp_place $(FLOW_RESULTS)/.checked_place || \
+		{ $(MAKE) --no-print-directory flow-check && cp $(FLOW_RESULTS)/.stamp_place $(FLOW_RESULTS)/.checked_place; })
 
 cts: place
 	flow/stamp.sh $(FLOW_RESULTS)
