@@ -28,6 +28,8 @@ figure that the run does not produce.
    synth-3     43c1727     synthesis     --        --          --         --        --     49,028       70,101
    place-4     d97f81f     detail place  --        --          --         --        --     --           stopped
    place-5     c69b44e     detail place  +13.1     0.0         --         --        --     51,169       77,241
+   cts-5       c69b44e     clock tree    +40.1     0.0         +10.0 ps   --        --     --           86,962
+   grt-4       c69b44e     global route  +41.4     0.0         +10.0 ps   0         --     --           --
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
@@ -77,6 +79,8 @@ own-3             9fc5b96   make signoff's own scripts on signoff-1   4 passed, 
 eco-1             001b00c   make eco's script on signoff-1's routed   repair met setup +5.6 ps and hold +5.1 ps at
                             database, 4 threads                       every corner with 209 cells; detailed route
                                                                       stopped at 33 GB in its first iteration
+ir-2              c69b44e   drop on cts-5's database (new grid),     VDD 1.78%, VSS 1.47%, with signoff-1's
+                            signoff-1's instance power                instance power (new cells unpowered)
 views-1           adccde6   make views and views-check on             views built; every model misses the 5 ps
                             signoff-1's routed database               check (291, 226, 191 ps at SS, TT, FF)
 ci-5              2e08871   .ci/run on a clean clone, empty HOME,     8 passed, 0 failed in 29.7 min, on 5 cores
