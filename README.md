@@ -29,7 +29,9 @@ It is drawn by `flow/unit_picture.py` (`make unit-picture`).
 The following table gives each target of the specification against its
 measured figure and the run that measured it. The runs and their commits are
 listed in `runs/runs.rst`. The figures on the routed design come from run
-signoff-1, the first full `signoff run`, on commit 9fc5b96. The block is not
+signoff-1, the first full `signoff run`, on commit 9fc5b96. The rebuild with
+the closure fixes (stage inputs of commit c69b44e) has reached global routing
+(grt-4), and its figures are marked with that run. The block is not
 signed off: the verdict is SIGNOFF FAIL, and with every failing item listed
 in `signoff/pending` it is SIGNOFF OPEN.
 
@@ -37,6 +39,7 @@ in `signoff/pending` it is SIGNOFF OPEN.
 |---|---|---|---|
 | Core clock, setup at placement (SS, 5% OCV, ideal clocks) | slack >= -55 ps at placement | +27.3 ps, TNS 0 | place-3 |
 | Clocks after the tree and global route (SS and FF, estimated parasitics) | slack >= 0 | setup +0.3 ps, hold +10.0 ps | route-1 |
+| Rebuild with the closure fixes, global route (SS, TT, FF, estimated parasitics) | slack >= 0, repaired to margins of 40 ps setup and 10 ps hold | setup +41.4 ps, hold +10.0 ps, no overflow, 6,311 hold buffers (11,480 in signoff-1) | grt-4 |
 | Setup, extracted parasitics (func; SS, TT, FF) | slack >= 0 | -24.1 ps (60 endpoints), +226.8 ps, +285.7 ps | signoff-1 |
 | Hold, extracted parasitics (both modes; SS, TT, FF) | slack >= 0 | -19.0 ps, -10.2 ps, -11.4 ps (27, 28, 44 endpoints) | signoff-1 |
 | Slew (Liberty, 320 ps) | no pin over | 245 pins at SS, 3 at TT, 15 at FF | signoff-1 |
@@ -55,7 +58,7 @@ in `signoff/pending` it is SIGNOFF OPEN.
 | Line and branch coverage | 90% | 98.8%, 98.2% | mutants-2 |
 | Gate-level simulation, synthesized and final netlists | every run from four starts | 24 of 24 items (12 runs each) | signoff-1 |
 | Scan shift, four-state check after reset | own scripts | PASS on the routed netlist, RTL and synthesized netlist | own-3 |
-| Static IR drop | <= 3% per rail | VDD 2.36%, VSS 3.22% | signoff-1 |
+| Static IR drop | <= 3% per rail | VDD 2.36%, VSS 3.22%; on the new grid VDD 1.78%, VSS 1.47% (own analysis with signoff-1's instance power) | signoff-1, ir-2 |
 | Power, workload at TT | (figure only) | 132.7 mW | signoff-1 |
 | Routing | no marker, no open or short | 12 M4 spacing markers, no open, no short | signoff-1 |
 | DRC deck, LVS | clean | PASS (DRC on 207 of 1,035 windows; LVS traced, no deck) | signoff-1 |
@@ -114,6 +117,16 @@ figure and cause):
   its 20-minute aim; an idle-machine figure has not been measured. The
   critical lane is the flow through placement (951 s) followed by the
   placed-design check (330 s).
+- The hold work left after the stitch change is skew between gated branches
+  of the clock tree: the worst hold before repair after the tree was
+  -125 ps in grt-4, and 5,614 hold buffers went on functional flops there.
+- The placed-design check does not hold the `scan_en` tree (it passed on
+  place-4, where the tree was built behind placement's buffers).
+- The `csr_clk` chain stops in steps of about 24 ps, so it came out 70.7 ps
+  short of the estimated core mean at SS against the 60 ps planned (grt-4).
+- The three picture scripts repeat their KLayout drawing loop, and
+  `flow/post_cts.tcl` repeats its delay-padding loop for the SRAM taps and
+  the reset leaves.
 - Scan flops may be sized to RVT by repair, which the specification allows,
   never to SLVT.
 - One mutant of the draw with `--seed 2` survives (`sf_csr.v`, write
