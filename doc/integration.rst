@@ -105,9 +105,9 @@ order.
 
 Where the top level runs M9 over the block, its straps must lie on the block's
 straps of the same net, which repeat every 21.6 um (section `Supplies`_). The
-20 macros lie in four bank columns against the south edge
-and the standard cells fill the channels between them and a strip of about
-52 um along the north edge. The top level routes no signal over the block
+20 macros lie in four bank columns against the south edge, stacked with
+seams of 0.096 um, and the standard cells fill the channels between them and
+a strip of about 51.8 um along the north edge. The top level routes no signal over the block
 above M7.
 
 Pins
