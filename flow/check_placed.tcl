@@ -499,6 +499,49 @@ judge port_buffers [expr {[llength $shared_ports] == 0}] \
   "[llength $shared_ports] of $output_ports output ports without a driver of their own [lrange $shared_ports 0 4]"
 
 # ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Every scan-enable pin hangs on a leaf of the planned tree, possibly behind
+# buffers that repair added later, and no leaf net drives more than 32 pins.
+proc enable_leaf {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match "scan_enable_*" [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set enable_pins 0
+set off_tree {}
+set widest 0
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  incr enable_pins
+  set net [$pin getNet]
+  if {[enable_leaf $net] eq ""} {
+    lappend off_tree [$inst getName]
+    continue
+  }
+  set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+}
+judge scan_enable [expr {$enable_pins > 0 && [llength $off_tree] == 0 && $widest <= 32}] \
+  "$enable_pins pins, [llength $off_tree] off the planned tree, at most $widest on a leaf net [lrange $off_tree 0 2]"
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

@@ -91,6 +91,8 @@ repair, and the figure after it was not reported, although the hold repair
 was given the setup margin. The worst hold before repair grew from -83 to
 -125 ps. The remaining hold work is skew between gated branches of the tree,
 which the builder's level balancing leaves, and it is the next thing to
-reduce. The
-``scan_en`` tree is not held by the placed-design check, which passed on
-place-4 as well, where the tree was built behind placement's buffers.
+reduce. The placed-design check did not hold the ``scan_en`` tree when it
+passed on place-4, where the tree was built behind placement's buffers. It
+now does (every scan-enable pin on a leaf of the planned tree, at most 32 a
+leaf): on place-5's database it passes with 17,997 pins and at most 31 on a
+leaf, and with one pin moved onto the port's net it fails.

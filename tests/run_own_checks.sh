@@ -129,6 +129,8 @@ if [ "${OWN_CHECKS_NETLISTS:-0}" = 1 ]; then
         check_placed "$results/3_place.odb" $cases/scan_out_shared_net.tcl
     expect_named "group crossing without an SI branch" "FAIL  scan_groups" \
         check_placed "$results/3_place.odb" $cases/scan_si_no_branch.tcl
+    expect_named "scan-enable pin off the planned tree" "FAIL  scan_enable" \
+        check_placed "$results/3_place.odb" $cases/scan_en_off_tree.tcl
 else
     echo "skip  netlist checks (OWN_CHECKS_NETLISTS=1 runs them)"
 fi

@@ -120,8 +120,6 @@ figure and cause):
 - The hold work left after the stitch change is skew between gated branches
   of the clock tree: the worst hold before repair after the tree was
   -125 ps in grt-4, and 5,614 hold buffers went on functional flops there.
-- The placed-design check does not hold the `scan_en` tree (it passed on
-  place-4, where the tree was built behind placement's buffers).
 - The `csr_clk` chain stops in steps of about 24 ps, so it came out 70.7 ps
   short of the estimated core mean at SS against the 60 ps planned (grt-4).
 - The three picture scripts repeat their KLayout drawing loop, and
