@@ -26,5 +26,5 @@ database of this run, it found every pin::
 The placement was run again as place-5, which gave 17,997 pins, 503
 placement buffers removed and the same tree of 984 buffers. The placed-design
 check passed on both runs, because it did not look at the ``scan_en`` tree.
-It now holds every scan-enable pin to a leaf of the planned tree (commit
-after this record's, run on place-5's database, see grt-4).
+It now holds every scan-enable pin to a leaf of the planned tree, as run on
+place-5's database (grt-4).
