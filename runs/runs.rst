@@ -87,6 +87,9 @@ ci-5              2e08871   .ci/run on a clean clone, empty HOME,     8 passed, 
                             two lanes                                 beside the clock-tree stage of the rebuild
 ci-6              b7c4391   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 21.5 min, on 8 cores
                             check beside scan shift and early         beside the clock-tree stage of the rebuild
+ci-7              95790f5   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 19.0 min (1,139 s); the
+                            unpinned, machine otherwise idle but      flow lane set it: place 858 s, then its check
+                            for two one-thread checks (first 7 min)   271 s beside scan shift and early sign-off
 views-2           2d0f7dd   views-check with late and early models    PASS at 5 ps: largest 3.8, 2.3, 2.2 ps at SS,
                             on signoff-1's routed database            TT, FF; late model read as early FAILs (310 ps)
 ================  ========  ========================================  =============================================

@@ -95,7 +95,7 @@ Closed:
     1.47% (VSS) and 1.78% (VDD) (ir-1);
   - an ECO stage on the routed database (`make eco`), whose repair met setup
     and hold at every corner on signoff-1's database with 209 cells (eco-1).
-- CI in two lanes at pinned thread counts (ci-5, ci-6).
+- CI in two lanes at pinned thread counts (ci-5, ci-6, ci-7: 19.0 min).
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, and checked against the flat
   routed block of signoff-1 at 5 ps on 44 port arcs for setup and hold: the
@@ -113,10 +113,11 @@ figure and cause):
   threads and 36.6 GB in signoff-1, and the ECO's detailed route takes in the
   whole block again (about 33 GB after 20 min of its first iteration at 4
   threads, eco-1), so each needs the machine to itself.
-- CI took 21.5 min (ci-6, on 8 cores beside the clock-tree stage) against
-  its 20-minute aim; an idle-machine figure has not been measured. The
-  critical lane is the flow through placement (951 s) followed by the
-  placed-design check (330 s).
+- CI took 19.0 min on a clean clone of commit 95790f5 (ci-7), on a machine
+  that was otherwise idle but for two one-thread checks in its first
+  7 minutes, within its 20-minute aim with little to spare. The critical lane
+  is the flow through placement (858 s) followed by the placed-design check
+  (271 s).
 - The hold work left after the stitch change is skew between gated branches
   of the clock tree: the worst hold before repair after the tree was
   -125 ps in grt-4, and 5,614 hold buffers went on functional flops there.
