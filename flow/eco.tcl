@@ -216,35 +216,46 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set_propagated_clock [all_clocks]
 set route_start [clock seconds]
 
-# Track assignment and the first iteration take in every net of the block,
-# not only those routed anew, so this step needs about the memory of the
-# route stage's first iteration.
-# The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the ECO did not touch. That net's wire is removed too, and the
-# route is run once more.
-if {[catch {log_cmd detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set blocked {}
-  foreach word [regsub -all {[][(){},;:'"]} $message " "] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
+# With nothing changed there is nothing to route: the router would still take
+# in every net of the block for its first iteration.
+proc route_eco {block route_args} {
+  # Track assignment and the first iteration take in every net of the block,
+  # not only those routed anew, so this step needs about the memory of the
+  # route stage's first iteration.
+  # The router can stop with DRT-1231 on a pin without an access point, on a
+  # net that the ECO did not touch. That net's wire is removed too, and the
+  # route is run once more.
+  if {[catch {log_cmd detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set blocked {}
+    foreach word [regsub -all {[][(){},;:'"]} $message " "] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL"} {
+        lappend blocked [$net getName]
       }
     }
-    if {$net ne "NULL"} {
-      lappend blocked [$net getName]
+    if {[llength $blocked] == 0} {
+      error "DRT-1231 named no net of the block: $message"
     }
+    utl::warn FLW 963 "DRT-1231 on [lsort -unique $blocked], their wires are removed and the route is run again."
+    destroy_wires $block [lsort -unique $blocked]
+    log_cmd detailed_route {*}$route_args
   }
-  if {[llength $blocked] == 0} {
-    error "DRT-1231 named no net of the block: $message"
-  }
-  utl::warn FLW 963 "DRT-1231 on [lsort -unique $blocked], their wires are removed and the route is run again."
-  destroy_wires $block [lsort -unique $blocked]
-  log_cmd detailed_route {*}$route_args
+}
+
+file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+if {$changed_cells > 0} {
+  route_eco $block $route_args
+} else {
+  utl::info FLW 966 "The repair changed no cell: detailed routing is skipped."
 }
 
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
