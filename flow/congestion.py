@@ -9,9 +9,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-from def_reader import load_options
+from def_reader import Layer, find_layer, macro_sizes, placed_outlines, read_def, save_picture, show_layers
 
 parser = argparse.ArgumentParser(description="Render the routing use of the signal layers to a PNG.")
 parser.add_argument("def_file")
@@ -43,17 +42,6 @@ for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", technology
 for layer in arguments.layers:
     if layer not in directions:
         sys.exit(f"congestion.py: layer {layer} has no direction or pitch in {arguments.lef[0]}")
-
-# Macro outlines come from the LEF sizes, because a cell read from LEF only
-# extends as far as its shapes.
-macro_sizes = {}
-for lef in arguments.lef:
-    with open(lef) as handle:
-        text = handle.read()
-    for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
-        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
-        if size and re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
-            macro_sizes[name] = db.DBox(0, 0, float(size.group(1)), float(size.group(2)))
 
 # ------------------------------------------------------------------------------
 # DEF header
@@ -103,23 +91,10 @@ for layer in arguments.layers:
 # Read
 # ------------------------------------------------------------------------------
 
-options = load_options(arguments.lef)
-config = options.lefdef_config
-
 # The macros name a FOREIGN cell, and the reader would then leave out their
 # obstructions, which take the tracks over the macros away.
-config.macro_resolution_mode = 1
-
-source = db.Layout()
-source.read(arguments.def_file, options)
+source = read_def(arguments.def_file, arguments.lef, lef_geometry=True)
 source_top = source.top_cell()
-
-def layer_index(name, datatype):
-    for index in source.layer_indexes():
-        info = source.get_info(index)
-        if info.name == name and info.datatype == datatype:
-            return index
-    return None
 
 # ------------------------------------------------------------------------------
 # Tiles
@@ -191,7 +166,7 @@ for layer in arguments.layers:
 
     blocked = db.Region()
     for suffix, datatype in ((".OBS", 40), (".SPNET", 10), (".BLK", 0)):
-        index = layer_index(layer + suffix, datatype)
+        index = find_layer(source, layer + suffix, datatype)
         if index is not None:
             blocked.insert(source_top.begin_shapes_rec(index))
     margin = int(round(pitches[layer] / 2 / source.dbu))
@@ -239,7 +214,7 @@ if arguments.guides:
 else:
     wiring = "routed wires"
     for layer in arguments.layers:
-        index = layer_index(layer, 0)
+        index = find_layer(source, layer, 0)
         if index is None:
             continue
         for shape in source_top.shapes(index).each(db.Shapes.SPaths):
@@ -337,42 +312,22 @@ print("Routing use: " + ", ".join(summary))
 # Picture
 # ------------------------------------------------------------------------------
 
+sizes, blocks = macro_sizes(arguments.lef)
 macros = db.Region()
-for instance in source_top.each_inst():
-    name = instance.cell.name
-    if name in macro_sizes:
-        macros.insert(macro_sizes[name].transformed(instance.dcplx_trans).to_itype(source.dbu))
+for name, box in placed_outlines(source, sizes):
+    if name in blocks:
+        macros.insert(box)
 
 layout = db.Layout()
 layout.dbu = source.dbu
 top = layout.create_cell(source_top.name)
 
 # Layers later in the list are drawn on top, so the outlines come last.
-layers = [(f"bin{index + 1}", region, colour, colour, 1) for index, (region, colour) in enumerate(zip(bins, colours))]
-layers += [("die", db.Region(die.to_itype(source.dbu)), 0x17202a, None, 2),
-           ("macros", macros, 0x17202a, None, 2)]
+layers = [Layer(f"bin{index + 1}", region, colour, colour, 0, 1) for index, (region, colour) in enumerate(zip(bins, colours))]
+layers += [Layer("die",    db.Region(die.to_itype(source.dbu)), 0x17202a, None, 1, 2),
+           Layer("macros", macros,                              0x17202a, None, 1, 2)]
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-index = view.show_layout(layout, False)
-view.clear_layers()
-for number, (name, region, frame, fill, width) in enumerate(layers, start=1):
-    top.shapes(layout.layer(db.LayerInfo(number, 0, name))).insert(region)
-    node = lay.LayerPropertiesNode()
-    node.source = f"{number}/0@{index + 1}"
-    node.frame_color = frame
-    node.width = width
-    if fill is None:
-        node.dither_pattern = 1
-    else:
-        node.fill_color = fill
-        node.dither_pattern = 0
-    view.insert_layer(view.end_layers(), node)
-
-view.max_hier()
+view = show_layers(layout, top, layers)
 frame = die.enlarged(die.width() / 200, die.width() / 200)
 view.zoom_box(frame)
-
-height = int(arguments.width * frame.height() / frame.width())
-view.save_image(arguments.png, arguments.width, height)
+save_picture(view, arguments.png, arguments.width, frame)

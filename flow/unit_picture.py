@@ -9,7 +9,8 @@ import sys
 from collections import Counter, defaultdict
 
 import klayout.db as db
-import klayout.lay as lay
+
+from def_reader import Layer, macro_sizes, save_picture, show_layers
 
 parser = argparse.ArgumentParser(description="Render the placed cells of a DEF by unit, with macros and pins.")
 parser.add_argument("def_file")
@@ -49,22 +50,6 @@ PIN_GROUPS = [
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 HIERARCHY = re.compile(r"(?:^|[^A-Za-z0-9_])(" + "|".join(map(re.escape, UNIT_OF_PREFIX)) + r")\.")
 MACRO_LABELS = {"u_vector_0": "vec 0", "u_vector_1": "vec 1", "u_tag_a": "tag A", "u_tag_b": "tag B", "u_coarse": "coarse"}
-
-# ------------------------------------------------------------------------------
-# Cell sizes
-# ------------------------------------------------------------------------------
-
-sizes = {}
-blocks = set()
-for lef in arguments.lef:
-    with open(lef) as handle:
-        text = handle.read()
-    for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
-        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
-        if size:
-            sizes[name] = (float(size.group(1)), float(size.group(2)))
-            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
-                blocks.add(name)
 
 # ------------------------------------------------------------------------------
 # DEF
@@ -159,8 +144,10 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("snoop_filter")
 
+sizes, blocks = macro_sizes(arguments.lef)
+
 def box_of(master, x, y, orientation):
-    width, height = sizes[master]
+    width, height = sizes[master].width(), sizes[master].height()
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
     return db.DBox(x, y, x + width, y + height)
@@ -246,34 +233,18 @@ text_at(legend_text, "SRAM macro", 4.5, x + 7.0, y + 0.25, centred=False)
 
 layers = []
 for label, colour in COLOURS.items():
-    layers.append((f"cells {label}", regions[label], colour, colour, 0))
+    layers.append(Layer(f"cells {label}", regions[label], colour, colour, 0, 1))
 for label, colour in COLOURS.items():
-    layers.append((f"pins {label}", pin_regions[label], colour, colour, 0))
-    layers.append((f"key {label}", legend_regions[label], colour, colour, 0))
-layers.append(("macros", macros + db.Region(macro_key.to_itype(layout.dbu)), 0x17202a, 0xffffff, 0))
-layers.append(("die", db.Region(die.to_itype(layout.dbu)) - db.Region(die.enlarged(-0.4, -0.4).to_itype(layout.dbu)), 0x17202a, 0x17202a, 0))
-layers.append(("text", labels + legend_text, 0x17202a, 0x17202a, 0))
+    layers.append(Layer(f"pins {label}", pin_regions[label], colour, colour, 0, 1))
+    layers.append(Layer(f"key {label}", legend_regions[label], colour, colour, 0, 1))
+layers.append(Layer("macros", macros + db.Region(macro_key.to_itype(layout.dbu)), 0x17202a, 0xffffff, 0, 1))
+layers.append(Layer("die", db.Region(die.to_itype(layout.dbu)) - db.Region(die.enlarged(-0.4, -0.4).to_itype(layout.dbu)), 0x17202a, 0x17202a, 0, 1))
+layers.append(Layer("text", labels + legend_text, 0x17202a, 0x17202a, 0, 1))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-index = view.show_layout(layout, False)
-view.clear_layers()
-for number, (name, region, frame, fill, pattern) in enumerate(layers, start=1):
-    top.shapes(layout.layer(db.LayerInfo(number, 0, name))).insert(region)
-    node = lay.LayerPropertiesNode()
-    node.source = f"{number}/0@{index + 1}"
-    node.frame_color = frame
-    node.fill_color = fill
-    node.dither_pattern = pattern
-    node.width = 1
-    view.insert_layer(view.end_layers(), node)
-
-view.max_hier()
+view = show_layers(layout, top, layers)
 frame = top.dbbox().enlarged(4.0, 4.0)
 view.zoom_box(frame)
-height = int(arguments.width * frame.height() / frame.width())
-view.save_image(arguments.png, arguments.width, height)
+save_picture(view, arguments.png, arguments.width, frame)
 
 counts = Counter(unit_of[name] for name in unit_of if components[name][0] not in blocks)
 print("Cells by unit: " + ", ".join(f"{label} {counts[label]}" for label in COLOURS))
