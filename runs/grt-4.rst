@@ -96,3 +96,15 @@ passed on place-4, where the tree was built behind placement's buffers. It
 now does (every scan-enable pin on a leaf of the planned tree, at most 32 a
 leaf): on place-5's database it passes with 17,997 pins and at most 31 on a
 leaf, and with one pin moved onto the port's net it fails.
+
+Repeat on another machine
+-------------------------
+
+The same stage inputs (commit 80ae233, whose changes since c69b44e touch only
+the ECO stage and the picture scripts) were built again from synthesis on a
+new machine at 12 threads, with an empty build folder. Every figure above came
+out equal: 49,028 um2 synthesized, the same 84 crossings and 984-buffer
+``scan_en`` tree, 5,614 hold buffers and +40.1 ps after the tree, and 697
+hold buffers, +41.4 ps and 1,012,440 um at global route. Synthesis through
+global route took 64 min (placement 22 min, clock tree 21 min, global route
+11 min).
