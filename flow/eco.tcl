@@ -177,23 +177,7 @@ dict for {name state} $before {
   }
 }
 
-# A net keeps its old wire to pins that it no longer has, or that moved, so
-# the wire is removed and the net routed anew from its guide.
-proc destroy_wires {block names} {
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  return $destroyed
-}
-
-set destroyed [destroy_wires $block [dict keys $dirty]]
-utl::info FLW 962 "$changed_cells cells added, removed, resized, moved or reconnected ([expr {[dict size $after] - $cells_before}] more cells), $destroyed wires removed."
+utl::info FLW 962 "$changed_cells cells added, removed, resized, moved or reconnected ([expr {[dict size $after] - $cells_before}] more cells), [dict size $dirty] nets reconnected."
 
 # ------------------------------------------------------------------------------
 # Detailed routing
@@ -211,49 +195,28 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The route stage reached no marker at its sixth iteration, the last it may
+# run, so the ECO's route may run further, where only markers are rerouted.
+lappend route_args -droute_end_iter 12
 
 set_propagated_clock [all_clocks]
 set route_start [clock seconds]
 
-# With nothing changed there is nothing to route: the router would still take
-# in every net of the block for its first iteration.
-proc route_eco {block route_args} {
-  # Track assignment and the first iteration take in every net of the block,
-  # not only those routed anew, so this step needs about the memory of the
-  # route stage's first iteration.
-  # The router can stop with DRT-1231 on a pin without an access point, on a
-  # net that the ECO did not touch. That net's wire is removed too, and the
-  # route is run once more.
-  if {[catch {log_cmd detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set blocked {}
-    foreach word [regsub -all {[][(){},;:'"]} $message " "] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL"} {
-        lappend blocked [$net getName]
-      }
-    }
-    if {[llength $blocked] == 0} {
-      error "DRT-1231 named no net of the block: $message"
-    }
-    utl::warn FLW 963 "DRT-1231 on [lsort -unique $blocked], their wires are removed and the route is run again."
-    destroy_wires $block [lsort -unique $blocked]
-    log_cmd detailed_route {*}$route_args
-  }
-}
-
+# The detailed router takes the old wires of untouched nets as its own
+# shapes and lays track-assignment wires over them, which gave over two
+# million markers in the first iteration on this block. Every signal wire is
+# therefore removed and the block routed again from its guides, which are the
+# route stage's guides except on the changed nets.
+# With nothing changed there is nothing to route.
 file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 if {$changed_cells > 0} {
-  route_eco $block $route_args
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log_cmd detailed_route {*}$route_args
 } else {
   utl::info FLW 966 "The repair changed no cell: detailed routing is skipped."
 }

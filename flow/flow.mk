@@ -80,8 +80,7 @@ eco: route
 	flow/stamp.sh $(FLOW_RESULTS)
 	[ -f $(FLOW_RESULTS)/.stamp_eco ] || { \
 		$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-			SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) \
-			DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_END_ITERATION) && \
+			SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) && \
 		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; }
 	flow/stamp.sh $(FLOW_RESULTS) record eco
 
