@@ -920,18 +920,19 @@ The stage takes the following steps.
    drives only the loads that miss hold, so the other loads of the net keep
    their setup slack.
 #. The changed cells are legalized. The global router follows every change
-   and routes the changed nets again.
-#. Each net whose cells were added, removed, resized, moved or reconnected
-   loses its old wire, since that wire still reaches the old pins, and is
-   routed anew by the detailed router.
+   and routes the changed nets again, so the guides of every other net stay
+   as the route stage left them.
+#. When any cell changed, every signal wire is removed and the detailed
+   router routes the block again from those guides, with up to 12
+   iterations.
 #. Fill is inserted again, the block is extracted once more, and the worst
    setup, hold, slew and load figures at each corner are reported with the
    router's marker count.
 
 While the repairs run, untouched nets keep their extracted parasitics and
-changed nets take the global router's estimate. Only those nets can move
-after the repair, so the stage uses small margins of its own, given in the
-following table, in place of the margins of the earlier repairs.
+changed nets take the global router's estimate. The stage therefore uses
+small margins of its own, given in the following table, in place of the
+margins of the earlier repairs.
 
 ==================  ======  ==========================
 Setting             Value   Variable
@@ -946,13 +947,14 @@ On the signoff-1 database, hold repair alone at a 10 ps margin inserted 520
 buffers and left one FF endpoint at 5.6 ps. The stage at its 5 ps margins
 inserted 110 hold buffers.
 
-The detailed router takes in every net of the block again, not only those
-routed anew, so the stage needs about the memory of the route stage's first
-iteration. Its run time on the full block has not yet been measured.
-
-The detailed router can stop with DRT-1231 on a pin without an access point,
-on a net that the ECO did not touch. The stage then removes that net's wire
-as well and runs the router once more.
+The detailed router cannot route only the changed nets of a routed block.
+It takes the old wires of the untouched nets as their shapes and lays new
+track-assignment wires over them, which gave over two million markers in the
+first iteration of a trial on this block. The whole block is therefore routed
+again, which takes about as long as the route stage and as much memory. Since
+the guides are unchanged away from the changed nets, the new wires are
+expected to follow the old ones there, and the figures after the second
+extraction are the ones that count.
 
 Size
 ====

@@ -30,6 +30,8 @@ figure that the run does not produce.
    place-5     c69b44e     detail place  +13.1     0.0         --         --        --     51,169       77,241
    cts-5       c69b44e     clock tree    +40.1     0.0         +10.0 ps   --        --     --           86,962
    grt-4       c69b44e     global route  +41.4     0.0         +10.0 ps   0         --     --           --
+   route-2     5e7506c     detail route  +2.7      0.0         -4.3 ps    --        0      13,119       87,686
+   eco-2       5e7506c     ECO           +22.7     0.0         +5.0 ps    --        --     --           stopped
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
