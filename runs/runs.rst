@@ -32,6 +32,7 @@ figure that the run does not produce.
    grt-4       c69b44e     global route  +41.4     0.0         +10.0 ps   0         --     --           --
    route-2     5e7506c     detail route  +2.7      0.0         -4.3 ps    --        0      13,119       87,686
    eco-2       5e7506c     ECO           +22.7     0.0         +5.0 ps    --        --     --           stopped
+   eco-3       b3a4dff     ECO           +3.8      0.0         +3.3 ps    --        0      --           87,773
    ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
