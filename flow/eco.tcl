@@ -231,6 +231,21 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# extract_parasitics drops the router's patch wires, which hold the end caps
+# of many vias, so the database is written before the second extraction.
+# The first extraction has already dropped those of the route stage, so with
+# nothing changed the route stage's database is kept as it is.
+if {$changed_cells > 0} {
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+}
+write_verilog $::env(RESULTS_DIR)/5_4_eco.v -remove_cells [find_physical_only_masters]
+
+# ------------------------------------------------------------------------------
 # Extraction of the result
 # ------------------------------------------------------------------------------
 
@@ -251,10 +266,3 @@ close $file
 utl::info FLW 965 [format "ECO: %d cells more, detailed route %.1f min, %d DRC markers, peak memory %.1f GB, %.1f min in all." \
   [expr {[dict size $after] - $cells_before}] $route_minutes $markers [expr {$peak / 1048576.0}] \
   [expr {([clock seconds] - $started) / 60.0}]]
-
-# ------------------------------------------------------------------------------
-# Results
-# ------------------------------------------------------------------------------
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_verilog $::env(RESULTS_DIR)/5_4_eco.v -remove_cells [find_physical_only_masters]

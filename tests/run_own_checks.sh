@@ -125,7 +125,7 @@ if [ "${OWN_CHECKS_NETLISTS:-0}" = 1 ]; then
         tests/scan/scan_shift.sh --case $cases/scan_si_wrong_net.tcl "$results/3_place.odb"
     expect_named "chain 9 with a scan enable tied low" "scan-shift: FAIL, chain 9" \
         tests/scan/scan_shift.sh --case $cases/scan_se_tied_low.tcl "$results/3_place.odb"
-    expect_named "scan_out[3] on its last flop's net" "FAIL  port_buffers" \
+    expect_named "scan_out on its last flop's net" "FAIL  port_buffers" \
         check_placed "$results/3_place.odb" $cases/scan_out_shared_net.tcl
     expect_named "group crossing without an SI branch" "FAIL  scan_groups" \
         check_placed "$results/3_place.odb" $cases/scan_si_no_branch.tcl
