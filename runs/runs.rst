@@ -11,29 +11,30 @@ figure that the run does not produce.
 
 .. table::
 
-   ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
-   Run         Commit      Stage         WNS (ps)  TNS (ns)    Hold       Overflow  DRC    Area (um2)   Cells
-   ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
-   synth-1     17e8c11     synthesis     --        --          --         --        --     49,391       72,465
-   place-1     17e8c11     detail place  -146.3    -694.0      185        0.194     --     51,503       79,018
-   synth-2     c1c8d75     synthesis     --        --          --         --        --     49,013       69,900
-   place-2     c1c8d75     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
-   place-3     cacc7e3     detail place  +27.3     0.0         175        0.194     --     51,077       76,441
-   cts-1       cacc7e3     clock tree    -292      --          17,334     --        --     --           stopped
-   cts-2       73e7885     clock tree    +1.3      0.0         -295 ps    --        --     --           --
-   cts-3       9157e42     clock tree    +0.4      0.0         -36.9 ps   --        --     --           --
-   grt-3       9157e42     global route  +2.8      0.0         -10.4 ps   0         --     --           --
-   route-1     0e68d72     global route  +0.3      0.0         +10.0 ps   0         --     13,355       95,203
-   signoff-1   9fc5b96     sign-off      -24.1     -0.639      -19.0 ps   --        12     13,632       95,203
-   synth-3     43c1727     synthesis     --        --          --         --        --     49,028       70,101
-   place-4     d97f81f     detail place  --        --          --         --        --     --           stopped
-   place-5     c69b44e     detail place  +13.1     0.0         --         --        --     51,169       77,241
-   cts-5       c69b44e     clock tree    +40.1     0.0         +10.0 ps   --        --     --           86,962
-   grt-4       c69b44e     global route  +41.4     0.0         +10.0 ps   0         --     --           --
-   route-2     5e7506c     detail route  +2.7      0.0         -4.3 ps    --        0      13,119       87,686
-   eco-2       5e7506c     ECO           +22.7     0.0         +5.0 ps    --        --     --           stopped
-   eco-3       b3a4dff     ECO           +3.8      0.0         +3.3 ps    --        0      --           87,773
-   ==========  ==========  ============  ========  ==========  =========  ========  =====  ===========  ========
+   ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
+   Run         Commit      Stage         WNS (ps)  TNS (ns)    Hold       Overflow  DRC     Area (um2)   Cells
+   ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
+   synth-1     17e8c11     synthesis     --        --          --         --        --      49,391       72,465
+   place-1     17e8c11     detail place  -146.3    -694.0      185        0.194     --      51,503       79,018
+   synth-2     c1c8d75     synthesis     --        --          --         --        --      49,013       69,900
+   place-2     c1c8d75     detail place  +27.3     0.0         175        0.194     --      51,077       76,441
+   place-3     cacc7e3     detail place  +27.3     0.0         175        0.194     --      51,077       76,441
+   cts-1       cacc7e3     clock tree    -292      --          17,334     --        --      --           stopped
+   cts-2       73e7885     clock tree    +1.3      0.0         -295 ps    --        --      --           --
+   cts-3       9157e42     clock tree    +0.4      0.0         -36.9 ps   --        --      --           --
+   grt-3       9157e42     global route  +2.8      0.0         -10.4 ps   0         --      --           --
+   route-1     0e68d72     global route  +0.3      0.0         +10.0 ps   0         --      13,355       95,203
+   signoff-1   9fc5b96     sign-off      -24.1     -0.639      -19.0 ps   --        12      13,632       95,203
+   synth-3     43c1727     synthesis     --        --          --         --        --      49,028       70,101
+   place-4     d97f81f     detail place  --        --          --         --        --      --           stopped
+   place-5     c69b44e     detail place  +13.1     0.0         --         --        --      51,169       77,241
+   cts-5       c69b44e     clock tree    +40.1     0.0         +10.0 ps   --        --      --           86,962
+   grt-4       c69b44e     global route  +41.4     0.0         +10.0 ps   0         --      --           --
+   route-2     5e7506c     detail route  +2.7      0.0         -4.3 ps    --        0       13,119       87,686
+   eco-2       5e7506c     ECO           +22.7     0.0         +5.0 ps    --        --      --           stopped
+   eco-3       b3a4dff     ECO           +3.8      0.0         +3.3 ps    --        0       --           87,773
+   signoff-2   20e6f66     sign-off      +3.8      0.0         +3.3 ps    --        41,731  12,848       87,773
+   ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
 
@@ -52,6 +53,9 @@ signoff-1   9fc5b96   every check, both modes, three corners    FAIL: routing, i
 bench-3     43c1727   lock, design, bench; mutants; coverage    PASS, rmw 4, latency 6, 50 of 50 mutants,
                                                                 98.8% lines and 98.2% branches; the two D1
                                                                 bad-input patches fail the resets run
+signoff-2   20e6f66   every check, both modes, three corners    FAIL: routing, drc, lvs (patch wires dropped by
+                                                                the ECO's extraction), clock-pin slew at TT;
+                                                                timing, slew, drop, equiv, gatesim 24 of 24 PASS
 gatesim-2   2d0f7dd   gatesim on synth-3's netlist (with the    12 of 12 runs PASS from four starts, resets run
                         D1 change); equiv, rtl, structure,        included; the final item and the other checks
                         crossings                                 stopped for want of a routed database (error)
