@@ -23,6 +23,12 @@ to 19.0 ps inside, its VSS drop is 3.22% against 3%, and the items still open
 stand in ``signoff/pending``. The views serve the top level's floorplan,
 power plan and early timing, not its sign-off.
 
+The rebuilt block with the closure fixes (run signoff-2) meets setup and hold
+at every corner (+3.8 ps and +3.3 ps at the worst), drops 1.77% on VDD and
+1.46% on VSS, and has a port buffer on every output. Its routing and GDS
+checks failed on patch wires that the ECO stage dropped, so its views were
+not built, and the figures below stay those of signoff-1 until they are.
+
 Figures that rest on the single typical timing view of the fakeram macros, or
 on the fixed power figure per macro, are marked as estimates.
 
