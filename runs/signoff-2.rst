@@ -76,7 +76,12 @@ Clock-pin slew
 
 At TT, 14 of 17,916 clock pins are over the 60 ps limit, the worst
 ``u_bank_0.snp_payload[54]`` at 64.5 ps. The reset synchronizer pins of
-signoff-1 pass. The leaf nets of these pins were not read in this run.
+signoff-1 pass. Read afterwards on the same database and parasitics, all 14
+pins hang on two leaf nets of bank 0's gated ``u_meta_clk`` branch:
+``clknet_4_11__leaf_u_bank_0.u_meta_clk`` (24 loads over 44.7 x 16.7 um)
+and ``clknet_4_5__leaf_u_bank_0.u_meta_clk`` (15 loads over 40.4 x
+20.0 um), each driven by one BUFx8 whose output slew is 38 ps and 32 ps. The
+wire of these wide leaves brings the edge to 64.5 ps at the far pins.
 
 Own scripts
 ===========

@@ -123,7 +123,10 @@ figure and cause):
   missing from the GDS lie where wires end in 3 nm stubs of zero extension;
   whether they go with the same cause is not yet shown.
 - Clock-pin slew at TT: 14 of 17,916 clock pins are over 60 ps, the worst
-  64.5 ps at `u_bank_0.snp_payload[54]`. Their leaf nets were not yet read.
+  64.5 ps at `u_bank_0.snp_payload[54]`. All hang on two leaf nets of bank
+  0's gated `u_meta_clk` branch, each from one BUFx8 over about 45 by 20 um
+  (24 and 15 loads), whose wires slow the edge from 38 ps at the driver.
+  Those leaves must be split or their sinks clustered tighter.
 - The hand-off views of signoff-2's database were not all built. The writer's
   own check stops the FF late model: with the derates folded into the delays
   the worst setup slack reads 434.8 ps, against 434.2 ps with them read as
