@@ -97,6 +97,9 @@ ci-6              b7c4391   .ci/run on a clean clone, empty HOME,     9 passed, 
 ci-7              95790f5   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 19.0 min (1,139 s); the
                             unpinned, machine otherwise idle but      flow lane set it: place 858 s, then its check
                             for two one-thread checks (first 7 min)   271 s beside scan shift and early sign-off
+ci-8              7b5641d   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 12.6 min (757 s); place
+                            machine idle but for a two-thread         554 s, then its check 197 s beside scan shift
+                            timing script (cores 13 and 14)           and early sign-off
 views-2           2d0f7dd   views-check with late and early models    PASS at 5 ps: largest 3.8, 2.3, 2.2 ps at SS,
                             on signoff-1's routed database            TT, FF; late model read as early FAILs (310 ps)
 ================  ========  ========================================  =============================================

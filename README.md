@@ -101,7 +101,7 @@ Closed:
   - an ECO stage on the routed database (`make eco`), which repairs on
     extracted parasitics and routes the block again (eco-3: 87 hold buffers,
     setup +3.8 ps and hold +3.3 ps after its route, 77 min at 14 threads).
-- CI in two lanes at pinned thread counts (ci-5, ci-6, ci-7: 19.0 min).
+- CI in two lanes at pinned thread counts (ci-7: 19.0 min, ci-8: 12.6 min).
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, and checked against the flat
   routed block of signoff-1 at 5 ps on 44 port arcs for setup and hold: the
@@ -137,11 +137,11 @@ figure and cause):
   so the ECO routes the whole block again and its repair margins (5 ps) are
   partly spent by the new route: the FF hold went from +5.0 ps after repair
   to +3.3 ps after the route (eco-3).
-- CI took 19.0 min on a clean clone of commit 95790f5 (ci-7), on a machine
-  that was otherwise idle but for two one-thread checks in its first
-  7 minutes, within its 20-minute aim with little to spare. The critical lane
-  is the flow through placement (858 s) followed by the placed-design check
-  (271 s).
+- CI took 12.6 min on a clean clone of commit 7b5641d on this machine
+  (ci-8, idle but for a two-thread timing script), within its 20-minute aim,
+  against 19.0 min for ci-7 on the earlier machine. The critical lane is the
+  flow through placement (554 s) followed by the placed-design check
+  (197 s).
 - The hold work left after the stitch change is skew between gated branches
   of the clock tree: the worst hold before repair after the tree was
   -125 ps in grt-4, and 5,614 hold buffers went on functional flops there.
