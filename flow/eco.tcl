@@ -125,6 +125,138 @@ log_cmd global_route -start_incremental
 
 remove_fillers
 
+# ------------------------------------------------------------------------------
+# Wide clock leaves
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every register clock pin to 60 ps of slew at the typical
+# corner. The tree builder's sink clustering leaves a few leaf nets, behind
+# clock gates, that span some 45 x 20 um with up to 24 flops on one BUFx8, and
+# there the wire slows the edge from under 40 ps at the driver to over 60 ps
+# at the far flops (signoff-2). Each leaf whose sinks, all registers, see more
+# than the target on the extracted wires gets a second driver of the same
+# cell: the sinks are cut in two at the median of the net's longer side, and
+# each driver is put at the centre of its half. The target leaves 5 ps for the
+# new route, as the setup and hold margins below do. The timing repair that
+# follows sees the changed arrivals.
+proc clock_pin_slew {iterm scene} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf [list $scene] max 0 3]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_leaves_over {block scene target} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2 || [llength $sinks] != [llength $loads] ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $sinks {
+      set slew [clock_pin_slew $iterm $scene]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $target} {
+      lappend found [list $net $driver $loads $worst]
+    }
+  }
+  return $found
+}
+
+proc centre_cell {inst iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $iterms]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sx / $n - [$master getWidth] / 2}] [expr {$sy / $n - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_clock_leaf {block net driver loads name} {
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $iterm $x $y]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted {}
+  foreach entry [lsort -integer -index $axis $keyed] {
+    lappend sorted [lindex $entry 0]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far  [lrange $sorted $half end]
+
+  set inst [$driver getInst]
+  set source [[$inst findITerm A] getNet]
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $output setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$clone findITerm A] connect $source
+  [$clone findITerm Y] connect $output
+  centre_cell $inst $near
+  centre_cell $clone $far
+  return [list [llength $near] [llength $far] [expr {$axis == 1 ? "x" : "y"}] [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]]
+}
+
+set clock_slew_target [env_or ECO_CLOCK_SLEW_TARGET 55]
+set clock_slew_scene  [sta::find_scene typical]
+set wide_leaves [clock_leaves_over $block $clock_slew_scene $clock_slew_target]
+set split_count 0
+foreach entry $wide_leaves {
+  lassign $entry net driver loads worst
+  set name eco_clock_split_[incr split_count]
+  lassign [split_clock_leaf $block $net $driver $loads $name] near far axis dx dy
+  utl::info FLW 967 [format "Clock leaf %s (%s, %d sinks over %.1f x %.1f um) reaches %.1f ps at TT: %d sinks stay, %d move to %s, cut along %s." \
+    [$net getName] [[[$driver getInst] getMaster] getName] [llength $loads] $dx $dy $worst $near $far $name $axis]
+}
+utl::info FLW 968 "$split_count clock leaves over $clock_slew_target ps at TT split."
+
 # repair_timing keeps the extracted parasitics of untouched nets and takes
 # changed nets from the global router once the design is routed. It selects
 # that by itself, and repair_design does not.
