@@ -337,11 +337,18 @@ the models in three steps.
 1. Each clock-to-output table is filled from the block's derated timing at the
    table's own load indices, with the longest path for the late model and the
    shortest for the early model.
-2. The delays are written as SDF, scaled there by the early and late derates,
-   read back, and the derates are set to 1. The worst setup and hold slacks
-   inside the block must be the same before and after, to within 0.5 ps, or
-   the writer stops. The timing checks are left out of the SDF, so that the
-   libraries give them at each path's slews as before.
+2. The min delay of each delay arc in the timing graph is scaled by the early
+   derate and its max delay by the late derate, one arc at a time, and the
+   derates are then set to 1. The worst setup and hold slacks inside the
+   block must be the same before and after, to within 0.5 ps, or the writer
+   stops. Timing checks are not scaled, so the libraries give them at each
+   path's slews as before. An earlier version scaled the delays in an SDF
+   file and read it back. SDF keeps one delay for each output transition,
+   so the two arcs of an XOR-type cell were merged. On the database of run
+   signoff-2 the FF session then read the worst setup slack 0.6 ps high:
+   the path's last XNOR arc was 3.8 ps short and its setup time 3.2 ps
+   long. Folded arc by arc, the worst setup and hold slacks of that session
+   (434.16 and 11.26 ps) were the same before and after.
 3. ``write_timing_model`` then writes the setup, hold and clock tree arcs from
    the derated delays, and the clock-to-output tables of step 1 replace its
    own.

@@ -183,8 +183,8 @@ proc read_timing {corners sdc} {
 # Each corner gets a late model, read by the top level for max paths, and an
 # early model, read for min paths. write_timing_model leaves the session's
 # set_timing_derate out of every arc and writes only the longest clock to
-# output, so the derates are folded into the delays by SDF, and the output
-# tables are filled from the block's own timing.
+# output, so the derates are folded into the delay of each arc, and the
+# output tables are filled from the block's own timing.
 
 # Derates as read
 # Only whole-block derates on cells and nets and derates on library cells can
@@ -219,39 +219,56 @@ proc read_derates {scratch} {
   return [list $lines $factors]
 }
 
-# Derated SDF
-# The early factor scales the min delay of each arc and the late factor the
-# max, as the timer derates early and late paths. The timing checks are left
-# out, so the timer takes them from the libraries at the slews of each path,
-# as before; the file holds one value for each check, and read back it moved
-# hold slack by 1 ps.
-proc derate_sdf {source_file target_file factors} {
-  set source [open $source_file]
-  set target [open $target_file w]
-  set number {\((-?[0-9.]+)::(-?[0-9.]+)\)}
-  set kind net
-  set depth 0
-  while {[gets $source line] >= 0} {
-    if {$depth || [string trim $line] eq "(TIMINGCHECK"} {
-      incr depth [expr {[string length $line] - [string length [string map {( {}} $line]]}]
-      incr depth [expr {[string length [string map {) {}} $line]] - [string length $line]}]
-      continue
+# Derates folded into the timing graph
+# Each delay arc of the graph gets its own delay times its factor, the early
+# factor on its min delay and the late factor on its max delay, as the timer
+# derates early and late paths. Arcs are folded one by one, each with its own
+# input and output transition; SDF keeps only the output transition, which
+# merged the two arcs of XOR-type cells and moved a path by 3.8 ps. Timing
+# checks are not delay arcs and are left to the libraries, at the slews of
+# each path, as before.
+proc fold_derates {scene factors} {
+  set masters [dict create]
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {[dict exists $factors $master]} {
+      dict set masters [get_full_name $inst] $master
     }
-    if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> master]} {
-      set kind [expr {[dict exists $factors $master] ? $master : "cell"}]
-    } elseif {[string first IOPATH $line] >= 0 || [string first INTERCONNECT $line] >= 0} {
-      set factor [dict get $factors [expr {[string first IOPATH $line] >= 0 ? $kind : "net"}]]
-      set map {}
-      foreach {triple min max} [regexp -all -inline $number $line] {
-        lappend map $triple [format "(%.4f::%.4f)" \
-          [expr {$min * [dict get $factor early]}] [expr {$max * [dict get $factor late]}]]
-      }
-      set line [string map $map $line]
-    }
-    puts $target $line
   }
-  close $source
-  close $target
+  set count 0
+  set pins [get_pins -hierarchical *]
+  foreach port [get_ports *] {
+    lappend pins [sta::get_port_pin $port]
+  }
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        set role [$edge role]
+        if {[sta::timing_role_is_check $role]} {
+          continue
+        }
+        if {$role eq "wire"} {
+          set factor [dict get $factors net]
+        } else {
+          set inst [get_full_name [[$edge from_pin] instance]]
+          set factor [dict get $factors [expr {[dict exists $masters $inst] ? [dict get $masters $inst] : "cell"}]]
+        }
+        set early [dict get $factor early]
+        set late  [dict get $factor late]
+        foreach arc [$edge timing_arcs] {
+          set min [$edge arc_delay $arc $scene min]
+          set max [$edge arc_delay $arc $scene max]
+          sta::set_arc_delay $edge $arc $scene min [expr {$min * $early}]
+          sta::set_arc_delay $edge $arc $scene max [expr {$max * $late}]
+          incr count
+        }
+      }
+      $edges finish
+    }
+  }
+  return $count
 }
 
 # Output tables of a written model: pin, clock pin and load index of each
@@ -358,14 +375,10 @@ if {$view eq "liberty"} {
   unset_output_delay $ports
 
   # Setup, hold and clock tree paths
-  # The derates are folded into min and max delays by SDF and then set to 1,
+  # The derates are folded into the min and max delays of each arc and then set to 1,
   # so write_timing_model sees the derated delays. The worst slacks before and
   # after must agree, or the folding has lost an arc.
-  write_sdf -scene $corner -no_timestamp -no_version -digits 4 $output.nominal.sdf
-  derate_sdf $output.nominal.sdf $output.sdf $factors
-  file delete $output.nominal.sdf
-  read_sdf -scene $corner $output.sdf
-  file delete $output.sdf
+  fold_derates [sta::find_scene $corner] $factors
   dict for {kind factor} $factors {
     foreach side {early late} {
       if {$kind in {cell net}} {
@@ -379,7 +392,7 @@ if {$view eq "liberty"} {
   report_worst_slack -min
   foreach {before after} [list $setup_slack [worst_slack -max] $hold_slack [worst_slack -min]] {
     if {abs($before - $after) > 0.5} {
-      fail 962 "The worst slack is $after ps with the derates folded into SDF and $before ps with them read, so the folding is incomplete."
+      fail 962 "The worst slack is $after ps with the derates folded into the arcs and $before ps with them read, so the folding is incomplete."
     }
   }
   write_timing_model -scene $corner -library_name $cell -cell_name $cell $output.model
