@@ -594,6 +594,15 @@ the first core-reset stage hung on an upper tree net whose other loads were
 leaf buffers up to 94 um away, and its clock pin saw 68.5 ps of slew at TT
 against the 60 ps limit.
 
+The builder's sink clustering can still leave a wide leaf behind a clock
+gate: in run signoff-2, two leaves of bank 0's ``u_meta_clk`` branch each
+spread 15 to 24 flops over about 45 x 20 um from one ``BUFx8`` and brought
+14 clock pins to 64.5 ps at TT. The ECO stage splits such leaves on the
+extracted wires (see "ECO after routing"). A fix in the tree step itself
+would judge them on estimated clock wires and take the tree, global route,
+detailed route and ECO again, so the split is made where the slew is read as
+sign-off reads it.
+
 The ``csr_clk`` tree is local to the registers. A plain local tree of about
 70 ps would leave about -125 ps of hold on the paths between the clocks
 (design review case R12), so a chain of ``BUFx4`` buffers at the ``csr_clk``
@@ -915,6 +924,17 @@ the slew limit exactly as sign-off did.
 The stage takes the following steps.
 
 #. Fill is removed.
+#. Each clock leaf net whose sinks are all registers, and whose worst sink
+   sees more than 55 ps of slew at TT on the extracted wires
+   (``ECO_CLOCK_SLEW_TARGET``), gets a second driver of the same cell. The
+   sinks are cut in two at the median of the net's longer side, and each
+   driver is put at the centre of its half. Sign-off holds every register
+   clock pin to 60 ps at TT; the 5 ps left are for the new route, as in the
+   margins below. The tree builder's sink clustering left two such leaves
+   on bank 0's gated ``u_meta_clk`` branch in run signoff-2 (24 flops over
+   44.7 x 16.7 um and 15 flops over about 40 x 20 um, each on one BUFx8),
+   where the wire slowed the edge from 38 ps at the driver to 64.5 ps. On
+   that database the step picks these two leaves and no other net.
 #. Slew and load are repaired to the library limits, then setup, then hold,
    at all three corners and from the approved cells only. Each hold buffer
    drives only the loads that miss hold, so the other loads of the net keep
