@@ -46,8 +46,8 @@ own-checks:
 
 # Approved cells and SLVT share on every netlist: synthesis, scan swap,
 # stitched placement, tree with hold repair, global-route repair, the ECO
-# after routing and the final database.
-CELL_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_4_eco 6_final
+# after routing, its threshold-voltage swaps and the final database.
+CELL_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_4_eco 5_5_eco_vt 6_final
 
 cell-checks: final
 	mkdir -p build/checks

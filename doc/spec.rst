@@ -976,6 +976,20 @@ the guides are unchanged away from the changed nets, the new wires are
 expected to follow the old ones there, and the figures after the second
 extraction are the ones that count.
 
+The new wires do not follow the old ones closely enough for the 5 ps setup
+margin: on the same database the group of ``v_sharers`` paths of bank 2 went
+from +22.7 ps after the repair to +3.8 ps after the new route in run eco-3
+and to -4.0 ps in run eco-4. Setup misses left by the route are therefore
+repaired by a stage of its own (``make eco-vt``, ``flow/eco_vt.tcl``), which
+only swaps cells to another threshold-voltage flavour of the same function
+and drive. Such a cell has the same footprint and pins, so the placement and
+every wire stay as they are and the ECO's extraction still times them
+exactly. The stage repairs setup to the same 5 ps margin at every corner,
+reads the extraction back for its figures, and stops if any cell was added,
+removed, moved or changed in function, drive or size. Its database becomes
+the one that the final stage reads. Hold misses cannot be repaired this way,
+since a hold fix adds delay cells that must be routed.
+
 Size
 ====
 

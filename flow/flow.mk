@@ -28,7 +28,7 @@ FLOW_ORFS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS)) \
 
 include flow/route.mk
 
-.PHONY: synth floorplan place cts grt route eco final flow-check flow-picture flow-clean
+.PHONY: synth floorplan place cts grt route eco eco-vt final flow-check flow-picture flow-clean
 
 $(FLOW_DONT_USE): scripts/cell_list.py
 	python3 scripts/cell_list.py $(dir $@)
@@ -84,7 +84,18 @@ eco: route
 		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; }
 	flow/stamp.sh $(FLOW_RESULTS) record eco
 
-final: eco
+# Setup misses left by the ECO's new route are repaired by threshold-voltage
+# swaps alone, which keep every footprint and wire (flow/eco_vt.tcl). Its
+# 5_5_eco_vt.odb becomes the 5_route.odb that the final stage reads.
+eco-vt: eco
+	flow/stamp.sh $(FLOW_RESULTS)
+	[ -f $(FLOW_RESULTS)/.stamp_vt ] || { \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=5_5_eco_vt \
+			SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) && \
+		cp $(FLOW_RESULTS)/5_5_eco_vt.odb $(FLOW_RESULTS)/5_route.odb; }
+	flow/stamp.sh $(FLOW_RESULTS) record vt
+
+final: eco-vt
 	flow/stamp.sh $(FLOW_RESULTS)
 	$(FLOW_ORFS) finish
 	flow/stamp.sh $(FLOW_RESULTS) record final

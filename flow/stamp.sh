@@ -16,8 +16,8 @@ results=$1
 action=${2:-check}
 stage_name=${3:-}
 
-stages=(synth floorplan place cts grt route eco final)
-patterns=("1_*" "2_*" "3_*" "4_*" "5_1_* route.guide" "5_2_* 5_3_* 5_route.sdc" "5_4_* 5_route.odb" "6_*")
+stages=(synth floorplan place cts grt route eco vt final)
+patterns=("1_*" "2_*" "3_*" "4_*" "5_1_* route.guide" "5_2_* 5_3_* 5_route.sdc" "5_4_* 5_route.odb" "5_5_*" "6_*")
 
 inputs_synth="rtl/*.v constraints/flow.sdc flow/config.mk build/cells/dont_use.txt"
 inputs_floorplan="flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/pdn.tcl flow/scan_swap.tcl"
@@ -26,6 +26,7 @@ inputs_cts="flow/pre_cts.tcl flow/post_cts.tcl"
 inputs_grt="flow/global_route.tcl"
 inputs_route="flow/route.mk"
 inputs_eco="flow/eco.tcl"
+inputs_vt="flow/eco_vt.tcl"
 inputs_final="flow/final_rc.tcl"
 
 cumulative=""
@@ -47,7 +48,7 @@ logs=${results/\/results\//\/logs\/}
 # Results are dated a few seconds in the past, a second a stage, and must
 # still be newer than every input, so wait while the newest input is that
 # recent.
-all_inputs="$inputs_synth $inputs_floorplan $inputs_place $inputs_cts $inputs_grt $inputs_route $inputs_eco $inputs_final"
+all_inputs="$inputs_synth $inputs_floorplan $inputs_place $inputs_cts $inputs_grt $inputs_route $inputs_eco $inputs_vt $inputs_final"
 newest=$(stat -c %Y $(ls $all_inputs 2>/dev/null) | sort -n | tail -n 1)
 span=${#stages[@]}
 now=$(date +%s)
