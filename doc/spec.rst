@@ -984,9 +984,17 @@ repaired by a stage of its own (``make eco-vt``, ``flow/eco_vt.tcl``), which
 only swaps cells to another threshold-voltage flavour of the same function
 and drive. Such a cell has the same footprint and pins, so the placement and
 every wire stay as they are and the ECO's extraction still times them
-exactly. The stage repairs setup to the same 5 ps margin at every corner,
+exactly. The stage makes its swaps itself, in rounds, until the worst setup
+slack at every corner reaches the same 5 ps margin: each round takes the
+worst setup path, tries every faster approved flavour (RVT to LVT or SLVT,
+LVT to SLVT) of every cell on it that drives a signal net, and keeps the swap
+that raises the worst setup slack most without lowering any corner's worst
+hold slack. The resizer's ``repair_timing`` is not used, because it rebuilds
+the global routes of the nets on a swapped cell and so removes their
+detailed wires, as the global router's incremental end does. The stage
 reads the extraction back for its figures, and stops if any cell was added,
-removed, moved or changed in function, drive or size. Its database becomes
+removed, moved or changed in function, drive or size, or if any net lost
+its wires. Its database becomes
 the one that the final stage reads. Hold misses cannot be repaired this way,
 since a hold fix adds delay cells that must be routed.
 

@@ -90,4 +90,46 @@ own extraction still times them. A trial of that step on this database
 swapped one cell, ``u_bank_2.t_request[51]`` from ``SDFHx4_ASAP7_75t_R`` to
 ``SDFHx4_ASAP7_75t_L``, and read back on the unchanged extraction the worst
 setup was +18.4 ps at SS, +211.3 ps at TT and +298.0 ps at FF, with hold
-unchanged at +8.2, +8.8 and +3.2 ps. The stage's own run is in signoff-3.
+unchanged at +8.2, +8.8 and +3.2 ps.
+
+The stage's own check was run once on a bad input: a copy of the script
+that, after the swaps, moved one cell by a site and resized one buffer from
+``BUFx2`` to ``BUFx4`` stopped as meant, before writing anything::
+
+    [ERROR FLW-0972] The swap stage changed more than flavours: {clkbuf_leaf_68_u_bank_1.u_v_row_clock_gate.gated_clk moved} {scan_branch_11_1049 BUFx2_ASAP7_75t_R -> BUFx4_ASAP7_75t_R}
+
+The stage's first run from ``make final`` repeated the trial's figures, but
+its database had lost the wires of the five nets on the swapped flop, clock
+leaf included: ``global_route -end_incremental``, which the stage called
+after the swaps, removes the detailed wires of every net that a swap marks.
+The hand-off SPEF writer found them before sign-off did::
+
+    [ERROR FLW-0952] .../6_final.odb is not routed: 5 signal nets have no wires and 80173 have, for example _004080_ _004081_ clknet_3_3__leaf_u_bank_2.t_meta_clk.
+
+A trial with one swap by hand (``swapMaster``) showed the five nets with
+their wires and extracted parasitics after the swap (worst setup +18.4 ps,
+the same as with the extraction read again) and without wires after the
+router's end. With the end left out, the resizer's ``repair_timing`` still
+removed them, since it rebuilds the global routes of the nets that it
+changes. The stage now makes its swaps itself with ``swapMaster`` and leaves
+the router's incremental run open, and its check also stops on any net with
+more than one pin and no wires. That check stopped the stage's second run,
+in which only the router's end had been left out::
+
+    [ERROR FLW-0972] The swap stage changed more than flavours: {_004080_ without wires} {_004081_ without wires} {clknet_3_3__leaf_u_bank_2.t_meta_clk without wires} {scan_enable_u_bank_2_10_7_net without wires} {net14899 without wires}
+
+The third run chose the same swap, in one round, and kept every wire::
+
+    [INFO FLW-0975] Round 1: u_bank_2.t_request\[51\]$_DFF_P_ to SDFHx4_ASAP7_75t_L, worst setup -4.0 to 18.4 ps.
+    [INFO FLW-0970] swapped  slow     setup    18.4 ps, hold     8.2 ps
+    [INFO FLW-0970] swapped  typical  setup   211.3 ps, hold     8.8 ps
+    [INFO FLW-0970] swapped  fast     setup   298.0 ps, hold     3.2 ps
+    [INFO FLW-0973] 1 cells swapped to another threshold-voltage flavour, none moved, added or removed, and every net keeps its wires.
+
+The figures of the first run were::
+
+    [INFO FLW-0970] swapped  slow     setup    18.4 ps, hold     8.2 ps
+    [INFO FLW-0970] swapped  typical  setup   211.3 ps, hold     8.8 ps
+    [INFO FLW-0970] swapped  fast     setup   298.0 ps, hold     3.2 ps
+    [INFO FLW-0971] u_bank_2.t_request\[51\]$_DFF_P_: SDFHx4_ASAP7_75t_R -> SDFHx4_ASAP7_75t_L
+    [INFO FLW-0973] 1 cells swapped to another threshold-voltage flavour, none moved, added or removed.
