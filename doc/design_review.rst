@@ -185,16 +185,16 @@ The first full sign-off run (signoff-1) left eighteen failing items in seven
 classes. Each class was traced to its cause on the reports and databases of
 that run and fixed at the cause, as given in the following table. The rebuild
 that carries every fix ran from synthesis to sign-off (place-5, cts-5, grt-4,
-route-2, eco-3, signoff-2), and the last column gives the figures of that
-run.
+route-2, eco-4, signoff-3), and the last column gives the figures of that
+run. Signoff-3 gave SIGNOFF PASS with an empty pending list.
 
 ====  ===========  ===================================  ===================================  ==========================
 ID    Class        Cause                                Fix                                  Covered by
 ====  ===========  ===================================  ===================================  ==========================
-C1    hold         Chains cut into placement bands put  Chains stitched by clock-gate        signoff-2: hold +6.1,
-                   consecutive flops on different       group, flops of a gate consecutive   +7.7, +3.3 ps at SS, TT,
-                   gated branches, whose arrivals       in location order, 84 crossings.     FF in both modes; 87
-                   differ by up to 130 ps, so nearly    Each crossing's SI pin hangs on a    ECO hold buffers (eco-3)
+C1    hold         Chains cut into placement bands put  Chains stitched by clock-gate        signoff-3: hold +8.2,
+                   consecutive flops on different       group, flops of a gate consecutive   +8.8, +3.2 ps at SS, TT,
+                   gated branches, whose arrivals       in location order, 84 crossings.     FF in both modes; 125
+                   differ by up to 130 ps, so nearly    Each crossing's SI pin hangs on a    ECO hold buffers (eco-4)
                    every scan link needed delay         branch buffer of its own. Hold
                    (11,480 hold buffers). The global-   margin kept at 10 ps: a larger one
                    route hold buffer on the worst       lifts up to 20,592 endpoints at FF
@@ -204,36 +204,46 @@ C1    hold         Chains cut into placement bands put  Chains stitched by clock
                    estimate putting the core tree 33    the failing loads only. The
                    to 59 ps later than extraction.      ``csr_clk`` chain stops 60 ps short
                                                         of the estimated core mean.
-C2    setup        Global-route repair to 0 ps on       Setup margin of 40 ps at the         signoff-2: setup +3.8 ps
-                   estimated parasitics, which read     repairs, the 99th percentile of the  at SS (route-2 +2.7 ps
-                   27 ps better than extraction at the  difference. The ECO repairs setup    before the ECO)
-                   median near the limit.               on extracted parasitics.
-C3    slew         Repair judged slew on estimated      Slew margin of 25% (the 95th         signoff-2: no pin over
-                   wires, up to 30% better than         percentile excess). ``scan_en`` is   320 ps (worst 279.6 ps
+C2    setup        Global-route repair to 0 ps on       Setup margin of 40 ps at the         signoff-3: setup +18.4 ps
+                   estimated parasitics, which read     repairs, the 99th percentile of the  at SS (route-2 +2.7 ps,
+                   27 ps better than extraction at the  difference. The ECO repairs setup    ECO route -4.0 ps, one
+                   median near the limit.               on extracted parasitics; a swap      swap: +18.4 ps)
+                                                        stage after its route repairs what
+                                                        the new route misses by flavour
+                                                        swaps alone.
+C3    slew         Repair judged slew on estimated      Slew margin of 25% (the 95th         signoff-3: no pin over
+                   wires, up to 30% better than         percentile excess). ``scan_en`` is   320 ps (worst 282.3 ps
                    extraction at the 95th percentile;   a planned tree from its west pin:    at SS)
                    ``scan_en`` was left to generic      trunk, region, middle and leaf
                    buffering.                           buffers, at most 32 pins a leaf.
-C4    clocks       Sink clustering hung the core reset  Each reset synchronizer's flops      signoff-2: the reset
-                   synchronizer's first flop on an      get a leaf buffer of their own,      synchronizer pins pass;
-                   upper tree net with leaves up to     hung on the tree net nearest the     14 other leaf pins reach
-                   94 um away (68.5 ps at TT).          clock's mean arrival.                64.5 ps at TT (open)
-C5    ports        The stitch joined ``scan_out`` to    A port buffer on each ``scan_out``   signoff-2 (port_buffers
+C4    clocks       Sink clustering hung the core reset  Each reset synchronizer's flops      signoff-3: worst clock
+                   synchronizer's first flop on an      get a leaf buffer of their own,      pin 52.1 ps at TT, none
+                   upper tree net with leaves up to     hung on the tree net nearest the     over 60 ps (signoff-2:
+                   94 um away (68.5 ps at TT). In       clock's mean arrival. The ECO        64.5 ps on the two wide
+                   signoff-2, two wide leaves of bank   splits each leaf whose register      leaves)
+                   0's gated ``u_meta_clk`` branch      sinks exceed 55 ps at TT on the
+                   (24 and 15 flops over about 45 x     extracted wires (two, in eco-4).
+                   20 um) reached 64.5 ps.
+C5    ports        The stitch joined ``scan_out`` to    A port buffer on each ``scan_out``   signoff-3 (port_buffers
                    the last flop's QN net, which also   beside its pin; the placed-design    PASS), placed-design
                    feeds logic.                         check holds that every output port   check (failing case
                                                         has a driver of its own.             ``scan_out_shared_net``)
-C6    IR drop      M7 and M8 straps 21.6 um apart made  M8 straps at the M6 pitch of         signoff-2: VDD 1.77%,
+C6    IR drop      M7 and M8 straps 21.6 um apart made  M8 straps at the M6 pitch of         signoff-3: VDD 1.77%,
                    M7 the bottleneck, and the coarse    5.4 um.                              VSS 1.46%
                    macros' VSS rails reach fewer M5
                    straps than their VDD rails.
-C7    routing      Stacked macros abutted, so the       Stacked macros 0.096 um apart (two   route-2 and eco-3: 0
-                   upper macro's first M4 pin track     M4 pitches, for the 0.072 um wide-   markers; signoff-2 found
-                   lay 0.048 um from the lower macro's  metal spacing), seams blocked, the   no M4 spacing marker,
-                   obstruction, under its 0.072 um      north strip 0.2 um lower.            but the ECO dropped
-                   wide-metal spacing.                                                       patch wires (open)
+C7    routing      Stacked macros abutted, so the       Stacked macros 0.096 um apart (two   route-2 and eco-4: 0
+                   upper macro's first M4 pin track     M4 pitches, for the 0.072 um wide-   markers; signoff-3: 0
+                   lay 0.048 um from the lower macro's  metal spacing), seams blocked, the   routing markers, 0 DRC
+                   obstruction, under its 0.072 um      north strip 0.2 um lower. The ECO    markers in the judged
+                   wide-metal spacing. In signoff-2,    writes its database before its       rules, no shape missing
+                   the ECO's database lacked the        second extraction.                   from the GDS
+                   router's patch wires, which
+                   extraction drops.
 ====  ===========  ===================================  ===================================  ==========================
 
 Finding D1 of the table above, the eighth class of the closure, was fixed in
-the RTL and is covered by the resets run (bench-3). In signoff-2 the final
+the RTL and is covered by the resets run (bench-3). In signoff-3 the final
 netlist was proved equal to the synthesized netlist at every register, and
 gate-level simulation of both netlists passed every run, the resets runs
 included.

@@ -34,6 +34,9 @@ figure that the run does not produce.
    eco-2       5e7506c     ECO           +22.7     0.0         +5.0 ps    --        --      --           stopped
    eco-3       b3a4dff     ECO           +3.8      0.0         +3.3 ps    --        0       --           87,773
    signoff-2   20e6f66     sign-off      +3.8      0.0         +3.3 ps    --        41,731  12,848       87,773
+   eco-4       08f53a6     ECO           -4.0      -0.026      +3.2 ps    --        0       --           87,813
+   eco-4 vt    0fbc533     flavour swap  +18.4     0.0         +3.2 ps    --        --      --           87,813
+   signoff-3   0fbc533     sign-off      +18.4     0.0         +3.2 ps    --        0       12,852       87,813
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
@@ -57,8 +60,10 @@ signoff-2   20e6f66   every check, both modes, three corners    FAIL: routing, d
                                                                 the ECO's extraction), clock-pin slew at TT;
                                                                 timing, slew, drop, equiv, gatesim 24 of 24 PASS
 gatesim-2   2d0f7dd   gatesim on synth-3's netlist (with the    12 of 12 runs PASS from four starts, resets run
-                        D1 change); equiv, rtl, structure,        included; the final item and the other checks
-                        crossings                                 stopped for want of a routed database (error)
+                      D1 change); equiv, rtl, structure,        included; the final item and the other checks
+                      crossings                                 stopped for want of a routed database (error)
+signoff-3   0fbc533   every check, both modes, three corners,   SIGNOFF PASS, 29 passed, empty pending list;
+                      lock compared                             own scripts PASS on the same build
 ==========  ========  ========================================  =============================================
 
 The project's own checks are given in the following table.
@@ -86,7 +91,7 @@ own-3             9fc5b96   make signoff's own scripts on signoff-1   4 passed, 
 eco-1             001b00c   make eco's script on signoff-1's routed   repair met setup +5.6 ps and hold +5.1 ps at
                             database, 4 threads                       every corner with 209 cells; detailed route
                                                                       stopped at 33 GB in its first iteration
-ir-2              c69b44e   drop on cts-5's database (new grid),     VDD 1.78%, VSS 1.47%, with signoff-1's
+ir-2              c69b44e   drop on cts-5's database (new grid),      VDD 1.78%, VSS 1.47%, with signoff-1's
                             signoff-1's instance power                instance power (new cells unpowered)
 views-1           adccde6   make views and views-check on             views built; every model misses the 5 ps
                             signoff-1's routed database               check (291, 226, 191 ps at SS, TT, FF)
