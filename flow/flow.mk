@@ -73,27 +73,27 @@ route: grt
 	$(FLOW_ORFS) route DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_END_ITERATION)
 	flow/stamp.sh $(FLOW_RESULTS) record route
 
-# The ECO reads the route stage's 5_3_fillcell.odb and writes 5_4_eco.odb,
-# which becomes the 5_route.odb that the final stage reads. ORFS's run target
-# has no dependencies, so a current stamp is what skips it.
-eco: route
+# $(call flow_script_stage,SCRIPT,STEM,STAMP): a stage that ORFS's run target
+# takes with one script of ours, writing STEM.odb, which becomes the
+# 5_route.odb that the final stage reads. The run target has no
+# dependencies, so a current stamp is what skips it.
+define flow_script_stage
 	flow/stamp.sh $(FLOW_RESULTS)
-	[ -f $(FLOW_RESULTS)/.stamp_eco ] || { \
-		$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	[ -f $(FLOW_RESULTS)/.stamp_$(3) ] || { \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) \
 			SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) && \
-		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; }
-	flow/stamp.sh $(FLOW_RESULTS) record eco
+		cp $(FLOW_RESULTS)/$(2).odb $(FLOW_RESULTS)/5_route.odb; }
+	flow/stamp.sh $(FLOW_RESULTS) record $(3)
+endef
+
+# The ECO reads the route stage's 5_3_fillcell.odb and writes 5_4_eco.odb.
+eco: route
+	$(call flow_script_stage,flow/eco.tcl,5_4_eco,eco)
 
 # Setup misses left by the ECO's new route are repaired by threshold-voltage
-# swaps alone, which keep every footprint and wire (flow/eco_vt.tcl). Its
-# 5_5_eco_vt.odb becomes the 5_route.odb that the final stage reads.
+# swaps alone, which keep every footprint and wire (flow/eco_vt.tcl).
 eco-vt: eco
-	flow/stamp.sh $(FLOW_RESULTS)
-	[ -f $(FLOW_RESULTS)/.stamp_vt ] || { \
-		$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=5_5_eco_vt \
-			SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) && \
-		cp $(FLOW_RESULTS)/5_5_eco_vt.odb $(FLOW_RESULTS)/5_route.odb; }
-	flow/stamp.sh $(FLOW_RESULTS) record vt
+	$(call flow_script_stage,flow/eco_vt.tcl,5_5_eco_vt,vt)
 
 final: eco-vt
 	flow/stamp.sh $(FLOW_RESULTS)
