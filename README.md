@@ -101,8 +101,9 @@ Closed:
   - a swap stage after it (`make eco-vt`), which repairs setup misses of the
     ECO's new route by threshold-voltage swaps alone, keeping every
     footprint and wire (eco-4: one flop to LVT, -4.0 ps to +18.4 ps at SS).
-- CI in two lanes at pinned thread counts (ci-8: 12.6 min on a clean clone,
-  the machine otherwise idle).
+- CI in two lanes at pinned thread counts, within its 20-minute aim (ci-8:
+  12.6 min on a clean clone of 7b5641d, the machine otherwise idle; ci-9:
+  11.6 min on a clean clone of 44b1b5f, beside three views sessions).
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
   arc of the timing graph. The views of signoff-3's database and their check
