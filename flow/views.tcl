@@ -297,12 +297,19 @@ proc model_outputs {file} {
 }
 
 # Model text with each output table of the given side replaced
+# The tables are filled at loads set outside the block, so they already hold
+# the wire inside it, which the tool gives as the output pin's capacitance.
+# The timer adds that capacitance to the load of the model's output, so it is
+# set to 0: left in, it counted snp_valid's 9.5 fF of wire twice and put its
+# SS model 14.7 ps above the flat block.
 proc fill_outputs {text outputs delays side} {
   set lines {}
   set pin ""
   set table ""
   foreach line [split $text "\n"] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[dict exists $outputs $pin] && [regexp {^(\s*)capacitance\s*:} $line -> indent]} {
+      set line "${indent}capacitance : 0.0000;"
     } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
       if {![dict exists $outputs $pin $table]} {
         set table ""
@@ -345,8 +352,14 @@ if {$view eq "liberty"} {
   }
   set ports [get_ports [dict keys $outputs]]
   set delays {}
+  # A changed port load reaches the delay of the port's driver only when the
+  # parasitics are read again: with the SPEF read once, snp_valid, whose
+  # driver sits 95 um from its pin, kept the first load's delay at the next
+  # index and lost its wire at the one after, and its SS model missed the
+  # flat block by 18.8 ps.
   foreach load [lsort -real -unique $loads] {
     set_load $load $ports
+    read_spef -corner $corner $::env(VIEW_SPEF)
     foreach side {max min} {
       foreach transition {rise fall} {
         set ends [find_timing_paths -${transition}_to $ports -path_delay $side \
@@ -373,6 +386,13 @@ if {$view eq "liberty"} {
   }
   set_load 0 $ports
   unset_output_delay $ports
+  read_spef -corner $corner $::env(VIEW_SPEF)
+
+  # The folding reads each arc's delay from the graph, so the timing is
+  # brought up to date first; with the delays left from before the last
+  # read_spef the folded block read -1922 ps.
+  set setup_slack [worst_slack -max]
+  set hold_slack  [worst_slack -min]
 
   # Setup, hold and clock tree paths
   # The derates are folded into the min and max delays of each arc and then set to 1,
@@ -412,7 +432,8 @@ if {$view eq "liberty"} {
     "The sign-off derates below are folded into every arc:" \
     {*}[lmap line $derate_lines {string cat "  " $line}] \
     "Setup, hold and clock tree arcs come from the derated delays, and each clock-to-output table from the" \
-    "derated timing of the block at its load indices. The output transitions are the tool's, without derate." \
+    "derated timing of the block at its load indices, set outside the block. The wire inside is in the tables," \
+    "so the outputs carry no pin capacitance. The output transitions are the tool's, without derate." \
     "The fakeram macros have one typical view for every corner, so arcs through them are estimates."]
   foreach {side role file} [list max late $output min early $::env(VIEW_EARLY_OUTPUT)] {
     set header [list \
