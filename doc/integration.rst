@@ -16,18 +16,11 @@ specification. These notes give what the top level needs to place, connect,
 feed, clock, time and test it.
 
 Each figure below is marked with the run that produced it. The figures come
-from run signoff-1, the first full sign-off of the routed block, and from the
-views that ``make handoff`` built on its database. That run
-ended with ``SIGNOFF FAIL``. The block misses setup by 24.1 ps and hold by up
-to 19.0 ps inside, its VSS drop is 3.22% against 3%, and the items still open
-stand in ``signoff/pending``. The views serve the top level's floorplan,
-power plan and early timing, not its sign-off.
-
-The rebuilt block with the closure fixes (run signoff-2) meets setup and hold
-at every corner (+3.8 ps and +3.3 ps at the worst), drops 1.77% on VDD and
-1.46% on VSS, and has a port buffer on every output. Its routing and GDS
-checks failed on patch wires that the ECO stage dropped, so its views were
-not built, and the figures below stay those of signoff-1 until they are.
+from run signoff-3, the sign-off of the routed block from a clean clone of
+commit 0fbc533, which ended with ``SIGNOFF PASS`` and an empty pending list,
+and from the views that ``make handoff`` built on the same database (run
+views-3). The block meets setup by 18.4 ps and hold by 3.2 ps at its worst
+corners, and drops 1.77% on VDD and 1.46% on VSS.
 
 Figures that rest on the single typical timing view of the fakeram macros, or
 on the fixed power figure per macro, are marked as estimates.
@@ -72,25 +65,29 @@ name the clock pin of one register of the delivered netlist as the reference
 pin (section `Port budgets`_), so they apply to that netlist with its SPEF.
 The netlist, the SPEF and each SDC were read without the database in plain
 OpenSTA with the kit's libraries, and gave sign-off's figures, as in the
-following table (views of run signoff-1).
+following table (views of run views-3, read once by a session script that
+is not kept).
 
 =============  ======  ======================  ======================
 Mode, corner   Check   Views in OpenSTA (ps)   Sign-off (ps)
 =============  ======  ======================  ======================
-func, SS       setup   -24.12                  -24.12
-func, SS       hold    -18.98                  -18.98
-func, FF       setup   +287.38                 +285.65
-func, FF       hold    -11.39                  -11.39
-shift, SS      setup   +482.42                 +482.36
-shift, SS      hold    -9.11                   -18.98
+func, SS       setup   +18.37                  +18.37
+func, SS       hold    +8.23                   +8.23
+func, FF       setup   +297.99                 +299.03
+func, FF       hold    +3.17                   +3.17
+shift, SS      setup   +504.39                 +498.63
+shift, SS      hold    +24.76                  +8.23
 =============  ======  ======================  ======================
 
-The setup figure at FF differs by 1.7 ps, because the written budgets name a
-reference register chosen over all three corners at once. In shift mode plain
-OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, so the registers behind the gates are not timed there, and the worst
-hold miss, which lies behind a gate, is not seen. Sign-off times those
-registers. A top level that times shift mode in OpenSTA must allow for it.
+The setup figure at FF differs by 1.0 ps, because the written budgets name a
+reference register chosen over all three corners at once. In shift mode the
+worst setup path is the bound from ``core_rst_n`` to its synchronizer, which
+reads 5.8 ps better in the written SDC; the cause of that difference was not
+read. In shift mode plain OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1, so the registers behind the gates are not
+timed there, and the worst hold path, which lies behind a gate, is not seen.
+Sign-off times those registers. A top level that times shift mode in
+OpenSTA must allow for it. TT was not read this way.
 
 Each timing model is checked against the flat block (section
 `Timing models`_), with the figures in ``build/views/check/``.
@@ -124,7 +121,8 @@ shapes of 0.024 by 0.216 um at a pitch of 1.536 um, and the west pins M4 shapes
 of 0.216 by 0.024 um at a pitch of 0.576 um, except the scan pins, which are
 spread along the west channel. Every bus has its LSB
 westmost on the north edge and northmost on the west edge. The pin groups of
-run signoff-1 are given in the following table, with coordinates of the pin
+run views-3 (the abstract of signoff-3's database, the same as in signoff-1)
+are given in the following table, with coordinates of the pin
 centres from the block's origin.
 
 =====================================  ======  =====  =====  ========================
@@ -148,7 +146,7 @@ n = 0 to 14                                                  4.656, ``scan_in`` 
 The order within each edge is that of ``pin_order.cfg``, which lists one port
 bit a line under ``#N`` (west to east) and ``#W`` (north to south). The file is
 handed over as the build used it, and the routed database was checked against
-it (pin check of the routed-database script in run signoff-1).
+it (pin check of the routed-database script in run signoff-3).
 
 Supplies
 ========
@@ -170,27 +168,28 @@ VSS in a checkerboard, each bump landing on the nearest M9 strap of its net,
 which gives 28 VDD and 27 VSS feed points (``signoff/power_sources.toml``). No
 resistance above the M9 straps was modelled.
 
-The specification's limit is 3% of 0.63 V per rail, and the block spends all
-of it between its M9 pins and its cells, because its grid was planned as one
-level. The drops of the levels add, so the share of the chip's budget left for
-anything above the block's M9 is nothing. The chip must therefore feed the
-block from bumps that land directly on its straps, at least as densely as the
-feed model above. A chip grid or package that adds drop of its own between the
-bumps and the block's straps must be taken out of the block's share, and the
-block has no margin for it today. The figures of run signoff-1 are given in the
+The specification's limit is 3% per rail, analysed at the typical corner
+(21.0 mV of 0.70 V) and counted from the bump feeds to the cells. Under the
+feed model the block uses 1.77% (12.4 mV) on VDD and 1.46% (10.3 mV) on VSS
+between its M9 straps and its cells, so 1.23% (8.6 mV) on VDD and 1.54%
+(10.8 mV) on VSS of that limit are left for any drop that the chip's grid
+adds between the bumps and the block's straps. The drops of the levels add, so
+the chip must feed the block from bumps that land on its straps at least as
+densely as the feed model, and keep its own drop between the bumps and the
+straps within that share. The figures of run signoff-3 are given in the
 following table. They rest on the fixed power figure of each macro and on a
 workload activity from a run without cell delays, so they are estimates.
 
 ========================  ==========  ==========  ===========
 Figure                    VDD         VSS         Run
 ========================  ==========  ==========  ===========
-Worst static drop         2.36%       3.22%       signoff-1
+Worst static drop         1.77%       1.46%       signoff-3
 Limit                     3%          3%
-Power, workload at TT     132.7 mW                signoff-1
+Power, workload at TT     132.7 mW                signoff-3
 ========================  ==========  ==========  ===========
 
-The worst VSS drop lies at bank 1's coarse macro on the south edge, the point
-farthest from the VSS feed points.
+The worst drop of both rails lies at bank 1's coarse macro on the south
+edge.
 
 Clocks
 ======
@@ -204,22 +203,26 @@ top level is therefore spent from the slack of those paths, and the top level
 must balance the two pins as one clock.
 
 Inside the block the ``csr_clk`` tree is built to the insertion delay of the
-core tree at the register unit. The insertion delays of run signoff-1 are given
+core tree at the register unit. The insertion delays of run signoff-3 are given
 in the following table. The mean arrival is sign-off's, over all registers of
 the clock. The least and most are the minimum and maximum clock tree paths of
-the timing models (early and late, with the derates of sign-off). The top level's clock tree should place each pin's arrival
-so that the block's mean arrivals line up with its own registers.
+the timing models of run views-3 (with the derates of sign-off), at the
+smallest input transition of their tables. The top level's clock tree should
+place each pin's arrival so that the block's mean arrivals line up with its
+own registers.
 
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 Corner  core_clk    core_clk    core_clk    csr_clk     csr_clk     csr_clk
         mean (ps)   least (ps)  most (ps)   mean (ps)   least (ps)  most (ps)
 ======  ==========  ==========  ==========  ==========  ==========  ==========
-SS      481         335         569         536         497         561
-TT      356         252         420         395         367         415
-FF      286         205         336         311         290         327
+SS      517         354         590         513         474         538
+TT      385         265         446         378         350         397
+FF      310         213         364         298         276         313
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 
-The largest register skew that sign-off reports is 127 ps (run signoff-1).
+The largest register skew that sign-off reports is 121.7 ps (run signoff-3).
+The skew between the port registers of ``core_clk`` is 49.8 ps at SS, within
+the specification's 55.6 ps.
 
 Resets
 ======
@@ -240,9 +243,8 @@ Reset           Cycles of its own clock   Length
 
 The lengths are the specification's (section Resets) for the RTL with the
 core reset order of design review case D1, in which the core logic takes the
-synchronized core reset two core cycles after the AXI slave. The block of run
-signoff-1 predates that change and needs 4 cycles of each clock, so a top
-level that holds ``core_rst_n`` for 5 core cycles serves both.
+synchronized core reset two core cycles after the AXI slave. The block of
+run signoff-3 carries that change.
 
 Port budgets
 ============
@@ -285,15 +287,14 @@ The block has full scan with 16 chains of ``SDFH`` flops, which shift at
 100 MHz with ``scan_en`` at 1. In shift mode ``scan_en`` also opens every clock
 gate. Chains 0 to 14 hold ``core_clk`` flops and chain 15 the ``csr_clk``
 flops, so both clocks must be pulsed during shift, with coincident edges as in
-functional mode. The chain lengths of run signoff-1 are given in the following
-table.
+functional mode. The chain lengths of run signoff-3 (scan shift on the final
+netlist) are given in the following table.
 
 ================  ============  ======================
 Chains            Flops         Pattern at scan_out
 ================  ============  ======================
-0, 5, 10          1,190         as shifted in
-1 to 4, 6 to 9,   1,191         inverted
-11 to 14
+0                 1,190         as shifted in
+1 to 14           1,191         inverted
 15                52            as shifted in
 ================  ============  ======================
 
@@ -336,7 +337,11 @@ the models in three steps.
 
 1. Each clock-to-output table is filled from the block's derated timing at the
    table's own load indices, with the longest path for the late model and the
-   shortest for the early model.
+   shortest for the early model. Each index is set as a load outside the
+   block, and the SPEF is read again after each change of load: with the
+   SPEF read once, a changed port load did not reach the delay of the port's
+   driver, and ``snp_valid``, whose driver sits 95 um from its pin, missed
+   the check by 18.8 ps at SS.
 2. The min delay of each delay arc in the timing graph is scaled by the early
    derate and its max delay by the late derate, one arc at a time, and the
    derates are then set to 1. The worst setup and hold slacks inside the
@@ -351,7 +356,11 @@ the models in three steps.
    (434.16 and 11.26 ps) were the same before and after.
 3. ``write_timing_model`` then writes the setup, hold and clock tree arcs from
    the derated delays, and the clock-to-output tables of step 1 replace its
-   own.
+   own. Since those tables already hold the wire inside the block, each
+   output pin is written with no capacitance. The tool gives an output pin
+   the capacitance of that wire, and the timer adds it to the load of the
+   model's output, which counted ``snp_valid``'s 9.5 fF twice (14.7 ps at
+   SS).
 
 The models are written without input drivers and without output loads, since
 the tool folds an input's driving cell into every arc and an output's load
@@ -377,65 +386,65 @@ The models of run signoff-1 as ``write_timing_model`` writes them, one model a
 corner, missed the check by up to 291 ps at SS, 226 ps at TT and 191 ps at FF.
 Their input arcs lacked the derates, each output held only its longest clock
 to output, and each output table counted a 10 fF load twice. The models
-written as above pass at every corner. The figures are given in the following
-table, in picoseconds, with the flat block first and the models second at
-each corner.
+written as above (run views-3, on the database of run signoff-3) pass at
+every corner, each arc within 0.1 ps of the flat block. The figures are given
+in the following table, in picoseconds, with the flat block first and the
+models second at each corner.
 
 ====================  =========  =======  =======  =======  =======  =======  =======
 Port                  Arc        SS                TT                FF
                                  flat     model    flat     model    flat     model
 ====================  =========  =======  =======  =======  =======  =======  =======
-``req_valid``         setup      -1.9     -1.9     -28.2    -28.2    -39.0    -39.0
-``req_valid``         hold       363.0    363.0    273.6    273.6    220.6    220.5
-``req_data[0]``       setup      -263.0   -263.0   -205.6   -205.6   -170.2   -170.2
-``req_data[0]``       hold       416.8    416.8    310.6    310.6    253.1    253.1
-``req_data[63]``      setup      -234.9   -234.9   -193.9   -193.9   -166.2   -166.2
-``req_data[63]``      hold       350.6    350.7    270.0    270.0    227.5    227.5
-``req_ready``         c2o max    877.9    877.4    653.0    652.5    524.9    524.4
-``req_ready``         c2o min    581.4    581.0    426.1    425.8    335.6    335.1
-``rsp_ready``         setup      107.6    107.6    31.1     31.1     -7.7     -8.5
-``rsp_ready``         hold       351.2    351.3    274.9    274.9    232.4    232.4
-``rsp_valid``         c2o max    944.2    941.7    708.4    706.1    573.9    571.6
-``rsp_valid``         c2o min    615.1    613.2    453.3    451.5    359.0    356.9
-``rsp_data[0]``       c2o max    741.7    741.1    542.8    542.3    431.2    430.7
-``rsp_data[0]``       c2o min    646.9    646.4    476.2    475.7    376.5    376.0
-``rsp_data[89]``      c2o max    656.8    654.6    478.4    476.3    376.5    374.5
-``rsp_data[89]``      c2o min    570.7    569.0    418.1    416.5    330.7    329.1
-``snp_ready``         setup      17.8     17.5     1.0      0.5      -3.9     -3.9
-``snp_ready``         hold       303.1    303.1    224.9    224.9    184.2    184.2
-``snp_valid``         c2o max    869.2    868.5    677.2    676.4    569.1    568.3
-``snp_valid``         c2o min    584.3    583.6    442.2    441.5    361.6    360.9
-``snp_data[0]``       c2o max    594.8    594.1    443.9    443.2    357.4    356.9
-``snp_data[0]``       c2o min    512.4    511.8    385.5    385.0    312.3    311.7
-``snp_data[114]``     c2o max    706.7    706.0    525.2    524.7    422.4    421.8
-``snp_data[114]``     c2o min    613.0    612.5    458.9    458.3    367.9    367.3
-``s_axi_awvalid``     setup      -199.2   -199.2   -168.5   -168.5   -142.7   -142.7
-``s_axi_awvalid``     hold       446.8    446.8    337.6    337.6    271.2    271.2
-``s_axi_wdata[0]``    setup      -328.6   -328.6   -257.2   -257.2   -209.0   -209.0
-``s_axi_wdata[0]``    hold       438.4    438.4    335.3    335.3    270.7    270.7
-``s_axi_araddr[11]``  setup      -144.2   -144.6   -112.8   -113.5   -89.8    -89.8
-``s_axi_araddr[11]``  hold       415.6    415.6    314.6    314.6    252.3    252.3
-``s_axi_awready``     c2o max    803.7    803.3    580.8    580.3    448.7    448.2
-``s_axi_awready``     c2o min    663.1    662.7    482.0    481.5    373.5    373.1
-``s_axi_bvalid``      c2o max    756.4    756.0    547.8    547.3    424.2    423.7
-``s_axi_bvalid``      c2o min    638.8    638.4    464.9    464.5    361.1    360.7
-``s_axi_rdata[0]``    c2o max    716.9    716.3    520.8    520.2    404.0    403.4
-``s_axi_rdata[0]``    c2o min    629.9    629.4    459.2    458.7    357.6    357.1
-``scan_in[0]``        setup      -143.2   -143.2   -105.0   -105.0   -84.7    -84.7
-``scan_in[0]``        hold       259.4    259.4    193.1    193.1    159.2    159.2
-``scan_in[15]``       setup      -342.1   -342.1   -264.6   -264.5   -215.7   -215.7
-``scan_in[15]``       hold       447.8    447.8    341.1    341.1    274.6    274.6
-``scan_out[0]``       c2o max    641.1    644.9    471.3    471.7    375.1    373.7
-``scan_out[0]``       c2o min    554.7    556.3    409.7    409.7    327.3    326.3
-``scan_out[15]``      c2o max    704.1    707.1    513.2    513.8    400.1    399.4
-``scan_out[15]``      c2o min    616.6    617.9    451.3    451.4    353.4    352.8
+``req_valid``         setup      19.7     19.7     -13.9    -13.9    -32.1    -32.1
+``req_valid``         hold       425.5    425.5    316.4    316.4    254.2    254.2
+``req_data[0]``       setup      -289.2   -289.2   -226.8   -226.8   -188.6   -188.5
+``req_data[0]``       hold       422.6    422.7    320.8    320.8    262.6    262.6
+``req_data[63]``      setup      -265.5   -265.5   -216.1   -216.1   -183.7   -183.7
+``req_data[63]``      hold       392.9    392.9    299.8    299.8    249.8    249.8
+``req_ready``         c2o max    1028.5   1028.5   759.5    759.5    598.6    598.6
+``req_ready``         c2o min    613.2    613.2    447.2    447.2    352.5    352.5
+``rsp_ready``         setup      -10.1    -10.1    -38.2    -38.2    -50.0    -49.9
+``rsp_ready``         hold       413.6    413.7    318.8    318.7    266.1    266.0
+``rsp_valid``         c2o max    1018.3   1018.3   744.1    744.1    581.1    581.1
+``rsp_valid``         c2o min    631.1    631.1    463.2    463.2    367.4    367.5
+``rsp_data[0]``       c2o max    731.9    731.8    530.2    530.2    416.9    416.9
+``rsp_data[0]``       c2o min    635.8    635.8    465.3    465.3    366.1    366.1
+``rsp_data[89]``      c2o max    693.1    693.2    503.1    503.1    395.3    395.3
+``rsp_data[89]``      c2o min    598.8    598.7    438.6    438.6    346.7    346.7
+``snp_ready``         setup      4.3      4.3      -8.7     -8.7     -12.3    -12.3
+``snp_ready``         hold       379.0    379.0    278.5    278.5    221.9    221.9
+``snp_valid``         c2o max    999.9    999.9    746.5    746.6    594.1    594.1
+``snp_valid``         c2o min    658.9    658.9    492.2    492.3    396.1    396.2
+``snp_data[0]``       c2o max    666.5    666.5    488.3    488.3    385.8    385.8
+``snp_data[0]``       c2o min    576.4    576.4    425.0    425.0    337.5    337.5
+``snp_data[114]``     c2o max    803.1    803.1    593.0    593.0    475.0    474.9
+``snp_data[114]``     c2o min    695.9    695.8    517.2    517.2    411.5    411.5
+``s_axi_awvalid``     setup      -179.5   -179.5   -154.3   -154.3   -131.6   -131.6
+``s_axi_awvalid``     hold       423.2    423.2    320.5    320.5    258.1    258.1
+``s_axi_wdata[0]``    setup      -307.8   -307.8   -241.4   -241.4   -196.2   -196.3
+``s_axi_wdata[0]``    hold       415.1    415.1    316.6    316.6    256.1    256.1
+``s_axi_araddr[11]``  setup      -134.8   -134.8   -105.6   -105.6   -85.4    -85.4
+``s_axi_araddr[11]``  hold       413.6    413.6    312.7    312.7    249.8    249.8
+``s_axi_awready``     c2o max    818.6    818.6    590.4    590.4    456.2    456.2
+``s_axi_awready``     c2o min    648.1    648.2    470.6    470.6    364.3    364.3
+``s_axi_bvalid``      c2o max    769.3    769.3    555.7    555.7    429.8    429.8
+``s_axi_bvalid``      c2o min    606.0    606.0    440.7    440.7    343.1    343.2
+``s_axi_rdata[0]``    c2o max    678.7    678.7    492.9    493.0    383.4    383.4
+``s_axi_rdata[0]``    c2o min    594.5    594.5    434.6    434.6    339.6    339.7
+``scan_in[0]``        setup      -230.5   -230.5   -175.1   -175.1   -145.6   -145.6
+``scan_in[0]``        hold       354.2    354.2    268.9    268.8    223.5    223.5
+``scan_in[15]``       setup      -324.3   -324.3   -249.6   -249.6   -202.6   -202.6
+``scan_in[15]``       hold       421.1    421.1    322.5    322.5    259.0    259.0
+``scan_out[0]``       c2o max    781.5    781.5    572.9    572.9    453.7    453.7
+``scan_out[0]``       c2o min    681.9    681.9    500.9    500.9    397.7    397.7
+``scan_out[15]``      c2o max    682.6    682.6    497.2    497.2    387.3    387.3
+``scan_out[15]``      c2o min    601.5    601.5    439.4    439.4    343.2    343.2
 ====================  =========  =======  =======  =======  =======  =======  =======
 
-The input arcs agree to within 1 ps. The larger differences lie at the
-outputs, where the models interpolate linearly between the load indices of
-each output's driving cell, 5.76 and 11.52 fF around the checked 10 fF. The
-largest, 3.8 ps at SS, is at ``scan_out[0]``, whose net also feeds logic
-inside the block.
+The arcs agree to the report's 0.1 ps at every corner. The outputs' tables
+are filled at the load indices of the driving cell and read at 10 fF by
+linear interpolation or, below the first index, by extrapolation; loads far
+from 10 fF were not checked.
 
 Pin-order file and cell-list script
 ===================================
@@ -465,24 +474,22 @@ table, with the run or review case that records each.
 =============================================  =================================================  ==============
 Weakness                                       Consequence for the top level                      Record
 =============================================  =================================================  ==============
-Timing models checked at 44 arcs of 22 ports   Read both models of a corner, late as max and      signoff-1
-at 10 fF, output tables interpolated between   early as min. Output loads far from the checked
-the driver's load indices, output transitions  10 fF and input slews are not checked. Sign-off
+Timing models checked at 44 arcs of 22 ports   Read both models of a corner, late as max and      views-3
+at 10 fF, output tables filled at the          early as min. Output loads far from the checked
+driver's load indices, output transitions      10 fF and input slews are not checked. Sign-off
 not derated                                    at the top times the block flat
-Setup misses by 24.1 ps at SS inside bank 3    None at the ports. The block's own closure is      signoff-1
-and bank 2 (tag stage to vector stage)         open, and paths through the macros are estimates
-Hold misses at SS, TT and FF, up to 19.0 ps,   None at the ports. The views may change once the   signoff-1
-on scan links and CSR read data                misses are repaired
-VSS drop of 3.22% against 3%                   The chip must feed the block at least as densely   signoff-1
-                                               as the feed model, with no drop of its own
-Slew over the Liberty limit at 245 pins (SS),  The models were written from these nets as they    signoff-1
-clock-pin slew of 68.5 ps at one pin (TT)      are
-13 of 16 ``scan_out`` ports driven straight    Load on ``scan_out`` adds to a net that also       signoff-1
-from a flop's net that also feeds logic        feeds logic, so it should stay near 10 fF
-12 M4 spacing markers at stacked macros        The GDS is not clean of routing markers            signoff-1
+Hold inside the block is +3.2 ps at FF and     Flat timing at the top may read hold inside the    signoff-3
++8.2 ps at SS                                  block a few ps worse than the block alone
+Timing and power through the fakeram macros    Paths through the macros, the power and the drop   signoff-3
+rest on their single typical view and the      are estimates
+locked power figure
+The block uses 1.77% (VDD) and 1.46% (VSS) of  The chip's grid above the block's straps may add   signoff-3
+the 3% drop limit under its feed model         at most the rest, fed at least as densely
+``snp_valid`` is driven over 95 um of wire     Its clock-to-output rises with load faster than    views-3
+from a buffer inside the block (9.5 fF)        the other outputs'
 In the RTL of signoff-1, the AXI slave can     A transfer accepted there completes with SLVERR.   D1
-accept a transfer in the first two core        Fixed in the RTL since, with ``core_rst_n``
-cycles of a core reset                         held for 5 cycles
+accept a transfer in the first two core        Fixed in the RTL of signoff-3, with
+cycles of a core reset                         ``core_rst_n`` held for 5 cycles
 ``EGRESS_DEPTH`` of 10: random traffic can     Sustained random traffic may throttle the          D2
 fall to 0.996 requests per cycle               request channel slightly
 A ``csr_rst_n`` pulse of one ``csr_clk`` edge  Drive ``csr_rst_n`` for at least its minimum       D3

@@ -107,6 +107,8 @@ ci-8              7b5641d   .ci/run on a clean clone, empty HOME,     9 passed, 
                             timing script (cores 13 and 14)           and early sign-off
 views-2           2d0f7dd   views-check with late and early models    PASS at 5 ps: largest 3.8, 2.3, 2.2 ps at SS,
                             on signoff-1's routed database            TT, FF; late model read as early FAILs (310 ps)
+views-3           96d8c59   make views and views-check on             PASS at 5 ps: largest 0.1 ps at SS, TT and FF
+                            signoff-3's routed database               after three writer fixes (output tables, fold)
 ci-9              44b1b5f   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 11.6 min (693 s), beside
                             beside the hand-off views (3 cores)       three views sessions pinned to 3 cores
 ================  ========  ========================================  =============================================

@@ -106,8 +106,10 @@ Closed:
   11.6 min on a clean clone of 44b1b5f, beside three views sessions).
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
-  arc of the timing graph. The views of signoff-3's database and their check
-  against the flat routed block are in `doc/integration.rst`.
+  arc of the timing graph, output tables filled at loads outside the block
+  and output pins without capacitance. On signoff-3's database every one of
+  the 44 checked port arcs is within 0.1 ps of the flat routed block at SS,
+  TT and FF (views-3, `doc/integration.rst`).
 
 Open and listed weaknesses (`signoff/pending` is empty):
 - The detailed router cannot route only the changed nets of a routed block,
