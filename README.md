@@ -9,10 +9,11 @@ ASAP7 with the yield-approved cell list at 900 MHz, with 20 SRAM macros. The
 design is described in the specification (`doc/spec.rst`) and its ports and
 registers in the interface (`doc/interface.rst`).
 
-The block is signed off: `make signoff` from a clean clone of commit 0fbc533
-gave SIGNOFF PASS at `snoop_filter` with an empty `signoff/pending`, and
-every own script passed on the same build (run signoff-3). The figures below
-come from that run unless another run is named.
+The block is signed off and released as 1.0 (commit 773ab80, run
+release-1.0). `make signoff` from a clean clone of commit 0fbc533 gave SIGNOFF
+PASS at `snoop_filter` with an empty `signoff/pending`, and every own script
+passed on the same build (run signoff-3); the release run repeated every
+figure. The figures below come from signoff-3 unless another run is named.
 
 ![Routed block by unit](runs/signoff-3-units.png)
 
@@ -58,6 +59,29 @@ swap stage.
 | Power, workload at TT | (figure only) | 132.7 mW (112.8 mW in the macros, an estimate) | signoff-3 |
 | Routing | no marker, no open or short | 0 markers, 0 opens, 0 shorts | signoff-3 |
 | DRC deck, LVS | clean | 0 markers in the judged rules on 207 of 1,035 windows; LVS traced without a deck, no open or short | signoff-3 |
+
+## Release 1.0
+
+Release 1.0 of `snoop_filter` is commit 773ab80. `make signoff` with
+`--release` from a clean clone of that commit gave SIGNOFF PASS at
+`snoop_filter` (30 checks passed; frozen, antenna, levels and faults not
+applicable), and every own script passed on the same build (run
+release-1.0). Every figure that it measured equals the one in the table
+above; its record check found all 19 recorded figures again.
+
+- Closed: all seven failing classes of signoff-1 and review finding D1
+  (`doc/design_review.rst`), the routing, DRC and GDS failures and the
+  clock-pin slew of signoff-2, and the hand-off views with models within
+  0.1 ps of the flat block (views-3).
+- Open in `signoff/pending`: nothing.
+- Left out by the run: the DRC deck ran on 207 of the die's 1,035 windows;
+  LVS traced the GDS's metal to the cells' pins without a deck, since ASAP7
+  has none; 337 of 58,053 RTL compare points rest on random cycles; the
+  fakeram macros have a single typical timing view and a fixed power figure,
+  so timing through them, the power and the drop are estimates.
+- `signoff` takes `--record` and `--release` only in separate runs, so the
+  figures were recorded by signoff-3 on the same database and compared by
+  the release run.
 
 ## Status
 
