@@ -48,6 +48,18 @@ every database (SLVT 7.91%), the routed-database check, the scan shift
 through 16 of 16 chains, the four-state check and the 35 own-check cases
 all passed.
 
+Hand-off views
+==============
+
+After the run, ``make -j4 handoff`` in the same clean clone made the final
+stage again (ORFS merges the GDS at every make of it) and wrote every view
+into ``build/views/`` in 8 min; ``make -j3 views-check`` then checked the new
+models against the flat block::
+
+    Corner SS, largest difference 0.1 ps, tolerance 5.0 ps, PASS
+    Corner FF, largest difference 0.1 ps, tolerance 5.0 ps, PASS
+    Corner TT, largest difference 0.1 ps, tolerance 5.0 ps, PASS
+
 Left out
 ========
 
