@@ -113,4 +113,6 @@ views-3           96d8c59   make views and views-check on             PASS at 5 
                             signoff-3's routed database               after three writer fixes (output tables, fold)
 ci-9              44b1b5f   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 11.6 min (693 s), beside
                             beside the hand-off views (3 cores)       three views sessions pinned to 3 cores
+ci-10             40270a6   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 12.1 min (725 s)
+                            beside a one-minute views check
 ================  ========  ========================================  =============================================

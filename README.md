@@ -127,7 +127,8 @@ Closed:
     footprint and wire (eco-4: one flop to LVT, -4.0 ps to +18.4 ps at SS).
 - CI in two lanes at pinned thread counts, within its 20-minute aim (ci-8:
   12.6 min on a clean clone of 7b5641d, the machine otherwise idle; ci-9:
-  11.6 min on a clean clone of 44b1b5f, beside three views sessions).
+  11.6 min on a clean clone of 44b1b5f, beside three views sessions;
+  ci-10: 12.1 min on a clean clone of 40270a6).
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
   arc of the timing graph, output tables filled at loads outside the block
