@@ -369,7 +369,7 @@ Offset   Register           Access                 Contents
 =======  =================  =====================  ====================================
 0x000    CTRL               read/write             Bank enables
 0x004    STATUS             read only              Bank states
-0x008    ERR_LOG            read, bit 0 W1C        First error since the last clear
+0x008    ERR_LOG            read, bit 0 W1C        Highest-ranked error since the clear
 0x00C    COARSE_COUNT       read, write clears     Fallbacks to the coarse copy
 0x010    BROADCAST_COUNT    read, write clears     Broadcast snoops sent
 =======  =================  =====================  ====================================
@@ -407,9 +407,9 @@ Bits    Field        Description
 ERR_LOG
 -------
 
-The error log holds the first error captured after a clear. Writing 1 to bit 0
-with ``wstrb[0]`` at 1 clears the whole log. Its fields are given in the
-following table.
+The error log holds the error of highest rank seen since the last clear, and
+of errors of equal rank the first. Writing 1 to bit 0 with ``wstrb[0]`` at 1
+clears the whole log. Its fields are given in the following table.
 
 ======  ========  =====================================================================
 Bits    Field     Description
@@ -424,9 +424,33 @@ Bits    Field     Description
 17:16   bank      Bank of the error
 ======  ========  =====================================================================
 
-Within one lookup the error with the highest priority is captured, in the order
-2, 4, 5, 1, 3, and among equal codes the lowest way. When several banks report
-errors in one cycle, the lowest bank is captured.
+Errors are ranked by code as given in the following table. The same order
+chooses the error that a bank reports from one lookup, and among equal codes
+the lowest way is reported.
+
+====  ====  ================================
+Rank  Code  Error
+====  ====  ================================
+1     2     Uncorrectable tag word (fatal)
+2     4     Uncorrectable vector
+3     5     Bad coarse parity
+4     1     Single-bit error in a tag word
+5     3     Single-bit error in the vector
+====  ====  ================================
+
+The log is updated at each core cycle in which a bank reports an error, as
+follows.
+
+* When several banks report in one cycle, the error of highest rank is taken,
+  and of equal ranks the one of the lowest bank. The other reports set
+  overflow.
+* An empty log captures the error. Overflow is then set only if another bank
+  reported in the same cycle or the bank flagged a second error of the lookup.
+* A held error is replaced by an error of strictly higher rank, and overflow
+  is then set. An error of equal or lower rank leaves the held error and sets
+  overflow.
+* A clear in the same cycle loses to the error. The cleared log captures the
+  error as an empty log does, with overflow from that cycle alone.
 
 COARSE_COUNT and BROADCAST_COUNT
 --------------------------------
@@ -449,7 +473,8 @@ core domain is in reset, and a transfer presented then waits until the core
 reset ends. A write that meets the core reset is answered SLVERR, as under
 Resets. In the core cycle in which a write takes effect, a new error capture
 or counter event wins over a clear by that write. A counter cleared in that cycle then holds the events of
-that cycle, and a cleared log holds the new error with overflow at 0.
+that cycle, and a cleared log holds the new error with overflow from that
+cycle alone, as under ERR_LOG.
 
 Resets
 ======
@@ -558,8 +583,10 @@ Register reset during a transfer  The transfer is abandoned without response. Th
                                   registers keep their values.
 AXI write and read together       The write is served first. The read is accepted after the
                                   write response has been transferred.
-Errors in several banks in one    The lowest bank is captured, the others set overflow.
-cycle
+Errors in several banks in one    The error of highest rank is captured, and of equal ranks
+cycle                             the lowest bank's. The others set overflow.
+Error of higher rank while the    The held error is replaced and overflow is set, as under
+log holds one                     ERR_LOG.
 ================================  =============================================================
 
 Home-agent obligations
@@ -596,3 +623,19 @@ therefore keep the following rules.
 #. A core reset drops the requests inside the block without a response. The
    home agent must not wait for them and must send them again, and the
    repeated requests are answered UNTRACKED until software enables the banks.
+
+Revisions
+=========
+
+The revisions of this interface are given in the following table.
+
+========  ==========================================================================
+Revision  Change
+========  ==========================================================================
+1.0       First release. The error log keeps the first error after a clear, and of
+          several banks in one cycle the lowest.
+1.1       The error log ranks errors (ERR_LOG). A held error is replaced by one of
+          strictly higher rank, and of several banks in one cycle the highest rank
+          is captured. Registers, fields, ports, reset values and scan chains are
+          unchanged.
+========  ==========================================================================

@@ -356,10 +356,15 @@ are defined in the interface (section Lookup behaviour).
 
 Each bank reports at most one error per cycle to ``sf_regs``, chosen by the
 priority that the interface gives, and flags any other error of that lookup.
-The register unit keeps the first error until software clears it and sets
-overflow for any error that it cannot keep. The coarse counter counts
-fallbacks and the broadcast counter counts broadcast snoops, each adding up to
-four events per cycle.
+The register unit ranks the four reports by code, in the order that the
+interface gives under ERR_LOG, and takes the highest, the lower bank winning
+between equal ranks. It captures that error when the log is empty or is
+cleared in the same cycle, or when its rank is strictly higher than that of
+the held code, and sets overflow for any error that it does not keep. Because
+the held code is ranked again from the log register, no rank is stored, and
+the registers, fields and scan chains are those of revision 1.0. The coarse
+counter counts fallbacks and the broadcast counter counts broadcast snoops,
+each adding up to four events per cycle.
 
 Registers and clocking
 ======================
