@@ -447,8 +447,8 @@ follows.
 * An empty log captures the error. Overflow is then set only if another bank
   reported in the same cycle or the bank flagged a second error of the lookup.
 * A held error is replaced by an error of strictly higher rank, and overflow
-  is then set. An error of equal or lower rank leaves the held error and sets
-  overflow.
+  is then set. The replaced error is not kept. An error of equal or lower
+  rank leaves the held error and sets overflow.
 * A clear in the same cycle loses to the error. The cleared log captures the
   error as an empty log does, with overflow from that cycle alone.
 
@@ -635,7 +635,7 @@ Revision  Change
 1.0       First release. The error log keeps the first error after a clear, and of
           several banks in one cycle the lowest.
 1.1       The error log ranks errors (ERR_LOG). A held error is replaced by one of
-          strictly higher rank, and of several banks in one cycle the highest rank
-          is captured. Registers, fields, ports, reset values and scan chains are
-          unchanged.
+          strictly higher rank, and of several banks in one cycle the one of
+          highest rank is taken. Registers, fields, ports, reset values and scan
+          chains are unchanged.
 ========  ==========================================================================

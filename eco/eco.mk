@@ -116,6 +116,35 @@ eco-cone: eco-synth final
 			ECO_CHANGED_NETS=$(ECO_RESULTS)/5_6_changed_nets.txt \
 			ECO_REMOVED_CELLS=$(ECO_RESULTS)/5_6_removed_cells.txt)
 
+# Only the changed nets are routed, every other wire held (route_changed.tcl)
+eco-route: eco-cone
+	$(call eco_stage,route,eco/route_changed.tcl $(ECO_RESULTS)/5_6_eco_cone.odb $(ECO_RESULTS)/5_6_changed_nets.txt,\
+		$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/route_changed.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
+			ECO_PATCHED_ODB=$(ECO_RESULTS)/5_6_eco_cone.odb ECO_CHANGED_NETS=$(ECO_RESULTS)/5_6_changed_nets.txt \
+			ECO_ROUTED_ODB=$(ECO_RESULTS)/5_7_eco_route.odb ECO_WORK=$(abspath $(ECO_DIR)/route) \
+			ECO_THREADS=$(ECO_THREADS))
+
+# Slack of the routed ECO in each mode, on the flow's extraction
+ECO_TIMING_PINS := u_regs.log_*/D
+
+eco-timing: eco-route
+	$(call eco_stage,timing,eco/eco_timing.tcl $(ECO_RESULTS)/5_7_eco_route.odb,\
+		for mode in func shift; do \
+			$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_timing.tcl) RUN_LOG_NAME_STEM=5_8_eco_timing_$$mode \
+				ECO_TIMING_ODB=$(ECO_RESULTS)/5_7_eco_route.odb ECO_TIMING_SPEF=$(abspath $(ECO_DIR))/5_7_eco_route.spef \
+				ECO_TIMING_MODE=$$mode ECO_TIMING_SDC=$(abspath constraints/$$mode.sdc) \
+				ECO_TIMING_PINS='$(ECO_TIMING_PINS)' \
+				ECO_TIMING_REPORT=$(ECO_RESULTS)/5_8_timing_$$mode.rpt || exit 1; \
+		done)
+
+# The final report and the GDS merge of the flow, in the variant's folder
+eco-func: eco-timing
+	$(call eco_stage,final,$(ECO_RESULTS)/5_7_eco_route.odb $(FLOW_RESULTS)/5_route.sdc,\
+		cp $(ECO_RESULTS)/5_7_eco_route.odb $(ECO_RESULTS)/5_route.odb && \
+		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+		$(ECO_ORFS) do-finish && $(ECO_ORFS) do-gds)
+	python3 eco/removed_cells.py $(ECO_RESULTS)/5_6_removed_cells.txt $(ECO_DIR)/snoop_filter_eco_removed.toml
+
 # ------------------------------------------------------------------------------
 # Own checks on the ECO
 # ------------------------------------------------------------------------------

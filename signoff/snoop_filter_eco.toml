@@ -1,0 +1,103 @@
+# ============================================================================
+# snoop_filter_eco.toml
+# Sign-off configuration of the release 1.1 error-log ECO
+# ============================================================================
+
+include = ["signoff/snoop_filter.limits.toml", "signoff/power_sources.toml"]
+design  = "design_eco.json"
+patience = 3
+
+# csr_clk is divided outside the block from the core_clk source, and its
+# rising edges coincide with every second core_clk edge.
+related_clocks = [["core_clk", "csr_clk"]]
+
+# ----------------------------------------------------------------------------
+# Views from the flow
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/eco/synth/results/asap7/snoop_filter/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/snoop_filter/eco11/6_final.odb"
+gds   = "build/flow/results/asap7/snoop_filter/eco11/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["build/eco/tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/eco/tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Clock domains and resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "csr_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, each synchronized by two flops of its own clock"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+# Registers are word-aligned and at most four bits wide, so the byte offset,
+# the upper write data and the upper byte strobes are ignored by design.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]",
+          "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "AXI4-Lite byte offset and unused write data; the interface defines them as ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "only byte lane 0 holds register bits, so the upper strobes are ignored"
+
+# The slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response
+# is always 0 (interface, CSR channel table).
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose low bit is 0"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Feed points come from the bump map in power_sources.toml, which make
+# writes again from the built grid and sign-off compares.
+[power]
+workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/signoff_inputs/power_sources.toml"
