@@ -247,3 +247,47 @@ the RTL and is covered by the resets run (bench-3). In signoff-3 the final
 netlist was proved equal to the synthesized netlist at every register, and
 gate-level simulation of both netlists passed every run, the resets runs
 included.
+
+Review of release 1.1
+=====================
+
+Release 1.1 changes only the error log. The log ranks errors by code, 2, 4,
+5, 1, 3 from highest, replaces a held error by one of strictly higher rank,
+and takes the highest rank, then the lowest bank, of the reports of one
+cycle (interface, ERR_LOG). The change is made as a functional ECO on the
+final database of release 1.0 (specification, section Functional ECO of
+revision 1.1). The plan of that ECO was checked in the same way as the plan
+of the block, and the failing cases are given in the following table with
+the fix and the test or run that covers each.
+
+====  ===========  ===================================  ===================================  ==========================
+ID    Severity     Failing case                         Fix                                  Covered by
+====  ===========  ===================================  ===================================  ==========================
+E0    change       A corrected error captured first     The log ranks errors and replaces    errors and races runs of
+                   hides the location of a later        a held error by one of strictly      the 1.1 bench (ranking,
+                   uncorrectable one.                   higher rank.                         several banks, clear and
+                                                                                             reset cases); both fail
+                                                                                             on the 1.0 RTL
+E1    serious      The detailed router, run on the      The changed nets are routed in a     eco11-1 (held-wire route,
+                   whole block, lays new wires over     scratch session read from the DEF,   markers, nets routed),
+                   kept ones and moves neighbours and   with every other net made special,   ECO configuration's
+                   clock trunks, and a whole-block      and their wiring is spliced into     ``[frozen]`` check and
+                   route moved unchanged bank-2 paths   the patched database. The GDS is     nets-routed goal, timing
+                   from +22.7 to -4.0 ps in eco-4.      streamed from the flow's own         at SS, TT and FF in both
+                                                        folder. Setup may be recovered by    modes in signoff-4
+                                                        same-footprint flavour swaps.
+E2    minor        Starting at the route stage's        The ECO and ``frozen.start`` both    ``[frozen]`` clock-tree
+                   result loses 1.0's split clock       take 1.0's ``6_final.odb``.          and placement items,
+                   leaves, hold buffers and swap, and                                        clock-pin slew at TT in
+                   the frozen check then reports the                                         signoff-4
+                   leaf drivers as added.
+E3    minor        Synthesis of the patched copy in     The patched RTL is synthesized in    1.0's sign-off in the same
+                   the flow's results folder would      a work folder of its own, which      ``make signoff``
+                   overwrite 1.0's netlist while its    gives the ECO configuration's        (signoff-4)
+                   stamp, which hashes ``rtl/``,        ``files.synth``.
+                   keeps it.
+E4    minor        Both netlists name gates from one    Every new cell and net takes the     ``[frozen]`` placement
+                   sequence, so a copied gate clashes   prefix ``eco11_``.                   item and cells-moved goal
+                   with a kept cell or takes a                                               of 0 in signoff-4
+                   removed cell's name.
+====  ===========  ===================================  ===================================  ==========================

@@ -1003,6 +1003,72 @@ its wires. Its database becomes
 the one that the final stage reads. Hold misses cannot be repaired this way,
 since a hold fix adds delay cells that must be routed.
 
+Functional ECO of revision 1.1
+==============================
+
+Revision 1.1 changes the error log (section Error handling) on the final
+database of release 1.0, which stays buildable and signed off as it was. The
+RTL change is a patch (``eco/sf_regs.patch``) that make applies to a copy of
+``rtl/`` under ``build/eco``, and the bench and reference model change by a
+patch of their own. ``make eco-func`` runs the steps in the following table,
+each writing a database of its own into the flow variant ``eco11``, and each
+kept while the content of its inputs is unchanged.
+
+==========  =====================  ==============================================
+Step        Script                 Result
+==========  =====================  ==============================================
+Synthesis   1.0 flow settings      Netlist of the patched copy, in a work folder
+                                   of its own (``files.synth`` of the ECO)
+Cone        ``cone.py``,           New next-state cones placed and repaired,
+            ``eco_cone.tcl``       dead gates removed (``5_6_eco_cone.odb``)
+Route       ``route_changed.tcl``  Changed nets routed around held wires
+                                   (``5_7_eco_route.odb``)
+Timing      ``eco_timing.tcl``     Slack at SS, TT and FF in both modes, on the
+                                   flow's extraction
+Final       flow's final stage     Final database, netlist and GDS
+==========  =====================  ==============================================
+
+The changed registers are ``log_code``, ``log_way``, ``log_set`` and
+``log_bank`` (16 flops). The next-state functions of ``log_valid`` and
+``log_overflow`` are those of 1.0, because the bank whose multiple-error flag
+sets overflow differs only when several banks report, and overflow is then set
+anyway. The fan-in cones of the 16 D pins are taken from the new netlist up
+to register outputs, 255 cells and 255 nets. Register names match in both
+netlists, so each cone input is joined to the net on the same pin of the same
+register in the 1.0 database. Gate and net names do not match, so every new
+cell and net gets the prefix ``eco11_``. Gates of 1.0 whose outputs are left
+without loads are removed, 147 in all.
+
+Each new cell starts at the mean of the cells that it connects to and is
+then legalized into free sites, with every 1.0 cell locked. The cone gates
+therefore lie along the north strip between the error registers of each bank
+and the log registers, where 1.0's cone gates lay (x from 73 to 284 um). Fill
+cells give way only where fewer than 25% of the M2 and M3 tracks above them
+are used (``ECO_DENSITY_LIMIT``), because the router may not move the wires
+that are there and a new cell's pins need free M2 above them. Fill that no new
+cell covers is put back under its own name, and the gaps are filled again.
+
+Placed so, the cones' gates of drive 1 drive tens of microns of wire, and
+with the synthesized sizes the routed cones missed setup at SS by 468 ps.
+The cones are therefore repaired on placement estimates before routing, with
+the flow's margins (slew 25%, setup 40 ps), while every other cell and net is
+held. The repair resized 49 new cells, 38 of them by flavour, and added 34
+buffers, which take the prefix as well. Hold is left to the extracted figures
+after the route, since the estimates read thousands of 1.0 endpoints as hold
+misses that the extraction of 1.0 does not.
+
+The changed nets are the new nets (289), the 1.0 nets that gain or lose
+pins (101) and the 1.0 nets removed with the dead gates (147), and no
+others. Their old wires are removed. They are routed in a scratch session
+read from the DEF of the patched database, in which every other net is made
+special with its shapes, patch rectangles included, as special wires, so both
+routers treat them as fixed. The new wires are copied into the patched
+database by decoding and encoding each wire, and the step stops if any other
+net's wires differ from the start by one record, if a changed net is left
+without wires, or if the router leaves a marker. The final stage of the flow
+then writes the final database and streams the GDS in the variant's own
+folder, whose layer map finds the LEF files beside the DEF.
+
 Size
 ====
 

@@ -88,6 +88,17 @@ eco-coverage: eco-sources
 ECO_REGISTERS  := 'u_regs\.log_(code|way|set|bank)\[[0-9]+\]'
 ECO_PREFIX     := eco11_
 ECO_THREADS    ?= 8
+
+# New cells take free sites within ECO_PLACE_MARGIN um of where their
+# connections put them, where at most ECO_DENSITY_LIMIT of the M2 and M3
+# tracks are used.
+ECO_PLACE_MARGIN  ?= 12
+ECO_DENSITY_LIMIT ?= 0.25
+
+# Setup margin of the cones' repair on placement estimates, in ps. The
+# routed cones read 114 ps worse than their estimates at the flow's 40 ps
+# margin (eco11-1), because their new wires detour round held ones.
+ECO_CONE_SETUP_MARGIN ?= 160
 ECO_LEFS        = $(FLOW_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(FLOW_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                   $(FLOW_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -107,12 +118,14 @@ ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
 # Cones of the changed registers from the new netlist
 eco-cone: eco-synth final
-	$(call eco_stage,cone,eco/cone.py eco/eco_cone.tcl $(ECO_SYNTH_NETLIST) $(ECO_START),\
+	$(call eco_stage,cone,eco/eco.mk eco/cone.py eco/routing_density.py eco/eco_cone.tcl $(ECO_SYNTH_NETLIST) $(ECO_START),\
 		python3 eco/cone.py $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/cone.json \
 			--registers $(ECO_REGISTERS) --lef $(ECO_LEFS) > $(ECO_RESULTS)/cone.txt && \
+		python3 eco/routing_density.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/density.txt && \
 		$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_cone.tcl) RUN_LOG_NAME_STEM=5_6_eco_cone \
-			ECO_START=$(ECO_START) ECO_CONE=$(ECO_RESULTS)/cone.json ECO_PREFIX=$(ECO_PREFIX) \
-			ECO_PLACE_MARGIN=5 ECO_PATCHED_ODB=$(ECO_RESULTS)/5_6_eco_cone.odb \
+			ECO_CONE_SETUP_MARGIN=$(ECO_CONE_SETUP_MARGIN) SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) ECO_START=$(ECO_START) ECO_CONE=$(ECO_RESULTS)/cone.json ECO_PREFIX=$(ECO_PREFIX) \
+			ECO_PLACE_MARGIN=$(ECO_PLACE_MARGIN) ECO_DENSITY=$(ECO_RESULTS)/density.txt \
+			ECO_DENSITY_LIMIT=$(ECO_DENSITY_LIMIT) ECO_PATCHED_ODB=$(ECO_RESULTS)/5_6_eco_cone.odb \
 			ECO_CHANGED_NETS=$(ECO_RESULTS)/5_6_changed_nets.txt \
 			ECO_REMOVED_CELLS=$(ECO_RESULTS)/5_6_removed_cells.txt)
 

@@ -18,6 +18,8 @@ parser.add_argument("png")
 parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--fanout", type=int, default=24, help="largest net that carries a unit to its cells")
+parser.add_argument("--mark", help="name prefix of cells drawn enlarged in a colour of their own")
+parser.add_argument("--mark-label", default="ECO cells")
 arguments = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -136,6 +138,13 @@ for rounds in range(100):
 for name in open_cells:
     unit_of[name] = OTHER
 
+# Marked cells are a micron larger all round, so that single gates show.
+if arguments.mark:
+    COLOURS[arguments.mark_label] = 0xd62728
+    for name in unit_of:
+        if name.startswith(arguments.mark):
+            unit_of[name] = arguments.mark_label
+
 # ------------------------------------------------------------------------------
 # Shapes
 # ------------------------------------------------------------------------------
@@ -162,6 +171,8 @@ for name, (master, x, y, orientation) in components.items():
     if master in blocks:
         macros.insert(box.to_itype(layout.dbu))
         macro_boxes.append((name, box))
+    elif arguments.mark and unit_of[name] == arguments.mark_label:
+        regions[unit_of[name]].insert(box.enlarged(1.0, 1.0).to_itype(layout.dbu))
     else:
         regions[unit_of[name]].insert(box.to_itype(layout.dbu))
 

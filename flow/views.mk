@@ -174,7 +174,7 @@ unit-picture: $(VIEWS_ODB)
 	printf 'read_db %s\nwrite_def %s\n' $(abspath $(VIEWS_ODB)) $(abspath $(VIEWS_DIR))/logs/units.def > $(VIEWS_DIR)/logs/units.tcl
 	$(if $(VIEWS_CPUS),taskset -c $(VIEWS_CPUS)) openroad -no_init -no_splash -exit $(VIEWS_DIR)/logs/units.tcl > $(VIEWS_DIR)/logs/units.log 2>&1
 	$(if $(VIEWS_CPUS),taskset -c $(VIEWS_CPUS)) $${PYTHON_EXE:-python3} flow/unit_picture.py $(VIEWS_DIR)/logs/units.def $(abspath $(VIEWS_PICTURE)) \
-		--lef $(FLOW_DEF_LEFS)
+		--lef $(FLOW_DEF_LEFS) $(if $(VIEWS_PICTURE_MARK),--mark $(VIEWS_PICTURE_MARK))
 	rm -f $(VIEWS_DIR)/logs/units.def
 
 views-clean:

@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.1 error-log ECO
 # ============================================================================
 
-include = ["signoff/snoop_filter.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/snoop_filter.limits.toml", "signoff/power_sources.toml", "signoff/snoop_filter_eco_removed.toml"]
 design  = "design_eco.json"
 patience = 3
 
@@ -101,3 +101,43 @@ workload = "test=workload"
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built     = "build/signoff_inputs/power_sources.toml"
+
+[[rebuilt]]
+committed = "signoff/snoop_filter_eco_removed.toml"
+built     = "build/eco/snoop_filter_eco_removed.toml"
+
+# ----------------------------------------------------------------------------
+# Frozen 1.0 layout
+# ----------------------------------------------------------------------------
+
+# The ECO starts from 1.0's final database, after its ECO and swap stages.
+# The removed cells, listed in snoop_filter_eco_removed.toml, are the gates
+# of 1.0's next-state cones of the changed log registers that were left
+# without loads once the registers took the 1.1 cones.
+[frozen]
+start  = "build/flow/results/asap7/snoop_filter/base/6_final.odb"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "gates of the 1.0 next-state cones of log_code, log_way, log_set and log_bank, left without loads by the 1.1 cones"
+
+# ----------------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------------
+
+# The copied cones are 255 cells (cone.py on the 1.1 netlist). Slew, setup
+# or hold repair on the changed nets may add up to one buffer for each copied
+# cell, so the ECO adds at most 2 x 255 cells.
+[[goal]]
+figure = "cells_added"
+max    = 510
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The nets whose pins changed are the 255 nets of the copied cones, the 34
+# nets of their repair buffers, the 101 nets of 1.0 that gain or lose pins,
+# all of which are routed, and the 147 nets of 1.0 that go with the removed
+# gates. signoff counts all of them as rerouted, and no other net may change.
+[[goal]]
+figure = "nets_rerouted"
+max    = 537

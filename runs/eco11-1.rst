@@ -1,0 +1,88 @@
+=======
+eco11-1
+=======
+
+The release 1.1 functional ECO (``make eco-func``) on the final database of
+release 1.0, built in the session's checkout with the 1.0 stages of
+signoff-3 kept by their stamps. The held-wire route was tried in four forms
+before it reached no marker, and the cones were then repaired for setup.
+
+Cones
+=====
+
+The patched RTL synthesized in ``build/eco/synth`` (3 minutes at 4 threads).
+``cone.py`` took the fan-in of the D pins of ``log_code``, ``log_way``,
+``log_set`` and ``log_bank`` from that netlist::
+
+    cone.py: 16 registers, 255 cells, 255 nets, 85 inputs
+
+The same cut on 1.0's netlist gives 155 cells. In the database the new
+registers' D pins moved to the copied cones, and 147 gates of 1.0 were left
+without loads and removed, with their 147 nets. Eight gates of 1.0's cones
+stay, because they also feed ``log_valid`` or ``log_overflow``.
+
+Held-wire route
+===============
+
+Every net off the list of changed nets is made special in a scratch session
+read from the DEF, with its 1,802,776 shapes as special wires, and only the
+listed nets are routed. The attempts are given in the following table.
+
+==========================================  =========================================  ==================
+Attempt                                     Markers by iteration                       Outcome
+==========================================  =========================================  ==================
+Old wires of the changed nets left in the   1,285, 321, ... 196 at 12, 89 to 112        stopped at 42
+DEF, cells within 5 um, any free site       from 36 on
+Old wires removed                           1,911, 261, 220, 140 at 3                  stopped at 3
+Fill gives way only under bins whose M2     1,794, 125, 62, 15, 7, 7, then 2 to        2 markers at 51
+and M3 use is at most 30%, 12 um            iteration 51
+Use at most 25%, 12 um                      1,771, 102, 41, 0                          0 markers
+Use at most 20%, 20 um                      1,695, 109, 30, 1, 1, 0                    0 markers
+==========================================  =========================================  ==================
+
+In the first attempt the router kept the old wires of the nets that lost
+pins, whose via ends on the removed gates' pins broke M1 minimum area (143
+markers) and could not be taken away around fixed shapes. With the old wires
+removed, 74 of the 140 markers left were M2 shorts between a new cell's pin
+access and a held wire, 61 of them between x = 80 and 100 um, where bank 0's
+queue clock wiring crosses the register strip. The bin rule keeps new cells
+out of such places. The stage now uses 25%, which displaces cells least of
+the two clean settings.
+
+Timing and repair
+=================
+
+With the synthesized sizes, the routed cones missed setup badly at SS, where
+a path from ``error_code[7]`` passed 15 gates of drive 1 on 12 to 15 fF nets,
+with slews up to 233 ps::
+
+    [INFO FLW-0950] func   slow     setup  -468.5 ps, hold     8.2 ps
+    func   max u_regs.log_set[5]$_SDFFE_PP0P_/D          -468.5 ps
+
+Before routing, with no wire on the new nets, the same endpoints read
++265 ps. The cone step now repairs the new cells and nets on placement
+estimates, with every other cell and net held: 11 slew misses took 20
+buffers, and setup repair resized 49 new cells (38 by flavour) and added 14
+buffers, from -312 ps to a worst of -25.5 ps on the estimates, that one on a
+1.0 path that the repair may not touch. Hold repair on estimates was tried
+and dropped: it read 4,361 endpoints of 1.0 as misses and stopped
+(RSZ-3009) on a held net.
+
+Result
+======
+
+The results of the repaired run are given in the following table.
+
+==================================  ==================
+Item                                eco11-1
+==================================  ==================
+Cells added (cones, repair)         289 (255, 34)
+Gates removed                       147
+Fill cells lifted, put back         12,122, 11,813
+Nets routed                         390
+Nets removed                        147
+Markers                             0
+Cells of 1.0 moved                  0
+==================================  ==================
+
+Not run here: the DRC deck and LVS, which sign-off runs.
