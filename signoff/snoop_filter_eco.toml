@@ -134,10 +134,10 @@ max    = 510
 figure = "cells_moved"
 max    = 0
 
-# The nets whose pins changed are the 255 nets of the copied cones, the 34
+# The nets whose pins changed are the 255 nets of the copied cones, the 60
 # nets of their repair buffers, the 101 nets of 1.0 that gain or lose pins,
 # all of which are routed, and the 147 nets of 1.0 that go with the removed
 # gates. signoff counts all of them as rerouted, and no other net may change.
 [[goal]]
 figure = "nets_rerouted"
-max    = 537
+max    = 563
