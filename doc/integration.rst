@@ -496,3 +496,29 @@ A ``csr_rst_n`` pulse of one ``csr_clk`` edge  Drive ``csr_rst_n`` for at least 
 repeats the last register write                length
 ``scan_out`` unknown in functional mode        Not to be read outside shift                       specification
 =============================================  =================================================  ==============
+
+Release 1.1
+===========
+
+Release 1.1 changes only the error log's capture rule (interface, ERR_LOG).
+Its ports, pins, pin order, outline, clock tree and scan chains are those of
+1.0, and ``make handoff`` writes its views into ``build/views-1.1`` beside
+1.0's. The views of the ECO database of run signoff-4 pass the check against
+their flat block within 0.1 ps at SS, TT and FF (limit 5 ps). Against 1.0's
+flat figures, the port arcs that changed are given in the following table.
+The ECO's cones load the QN nets of the CSR write registers, whose flops also
+drive the AXI handshake outputs. Every other output arc moved by at most
+3.0 ps at SS. The input arcs moved by up to 2.7 ps (setup, ``req_data``) and
+3.0 ps (hold, ``req_valid``) at SS, 1.9 and 2.1 ps at TT and 1.5 and 1.7 ps
+at FF, for a cause that was not read.
+
+==================  ==========================  =========  =========  =========
+Port                Arc                         SS (ps)    TT (ps)    FF (ps)
+==================  ==========================  =========  =========  =========
+``s_axi_awready``   clock to output, late       +9.1       +5.8       +4.3
+``s_axi_bvalid``    clock to output, late       +9.1       +5.8       +4.3
+``scan_out[0]``     clock to output, late       +3.0       +2.1       +1.7
+==================  ==========================  =========  =========  =========
+
+Release 1.1 is not signed off (README, section Release 1.1), so these
+figures are of a database that may still change.

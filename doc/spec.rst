@@ -1028,37 +1028,41 @@ Timing      ``eco_timing.tcl``     Slack at SS, TT and FF in both modes, on the
 Final       flow's final stage     Final database, netlist and GDS
 ==========  =====================  ==============================================
 
-The changed registers are ``log_code``, ``log_way``, ``log_set`` and
-``log_bank`` (16 flops). The next-state functions of ``log_valid`` and
-``log_overflow`` are those of 1.0, because the bank whose multiple-error flag
-sets overflow differs only when several banks report, and overflow is then set
-anyway. The fan-in cones of the 16 D pins are taken from the new netlist up
-to register outputs, 255 cells and 255 nets. Register names match in both
-netlists, so each cone input is joined to the net on the same pin of the same
-register in the 1.0 database. Gate and net names do not match, so every new
-cell and net gets the prefix ``eco11_``. Gates of 1.0 whose outputs are left
-without loads are removed, 147 in all.
+The changed registers are ``log_code``, ``log_way``, ``log_set``,
+``log_bank`` and ``log_overflow`` (17 flops). ``log_overflow`` differs only
+when the one reporting bank sends a code outside the table, whose rank is 0:
+1.0 then takes that bank's multiple-error flag and 1.1 bank 0's. The
+next-state function of ``log_valid`` is that of 1.0. The fan-in cones of the
+17 D pins are taken from the new netlist up to register outputs, 270 cells
+and 270 nets. Register names match in both netlists, so each cone input is
+joined to the net on the same pin of the same register in the 1.0 database.
+Gate and net names do not match, so every new cell and net gets the prefix
+``eco11_``. Gates of 1.0 whose outputs are left without loads are removed,
+163 in all, and their sites are filled again, since a row broken by an empty
+site leaves its n-well without a tap.
 
 Each new cell starts at the mean of the cells that it connects to and is
 then legalized into free sites, with every 1.0 cell locked. The cone gates
 therefore lie along the north strip between the error registers of each bank
 and the log registers, where 1.0's cone gates lay (x from 73 to 284 um). Fill
-cells give way only where fewer than 25% of the M2 and M3 tracks above them
-are used (``ECO_DENSITY_LIMIT``), because the router may not move the wires
+cells within 16 um give way only where at most 25% of the M2 and M3 tracks
+above them are used (``ECO_PLACE_MARGIN``, ``ECO_DENSITY_LIMIT``), because the router may not move the wires
 that are there and a new cell's pins need free M2 above them. Fill that no new
 cell covers is put back under its own name, and the gaps are filled again.
 
 Placed so, the cones' gates of drive 1 drive tens of microns of wire, and
 with the synthesized sizes the routed cones missed setup at SS by 468 ps.
-The cones are therefore repaired on placement estimates before routing, with
-the flow's margins (slew 25%, setup 40 ps), while every other cell and net is
-held. The repair resized 49 new cells, 38 of them by flavour, and added 34
-buffers, which take the prefix as well. Hold is left to the extracted figures
+The cones are therefore repaired on placement estimates before routing,
+while every other cell and net is held, with the flow's slew margin of 25%
+and a setup margin of 160 ps (``ECO_CONE_SETUP_MARGIN``). At the flow's
+40 ps the routed cones still read -74 ps at SS, because their new wires
+detour round the held ones. The repair resized 125 new cells, 88 of them by
+flavour, and added 58 buffers, which take the prefix as well. Hold is left to the extracted figures
 after the route, since the estimates read thousands of 1.0 endpoints as hold
 misses that the extraction of 1.0 does not.
 
-The changed nets are the new nets (289), the 1.0 nets that gain or lose
-pins (101) and the 1.0 nets removed with the dead gates (147), and no
+The changed nets are the new nets (328), the 1.0 nets that gain or lose
+pins (107) and the 1.0 nets removed with the dead gates (164), and no
 others. Their old wires are removed. They are routed in a scratch session
 read from the DEF of the patched database, in which every other net is made
 special with its shapes, patch rectangles included, as special wires, so both

@@ -85,14 +85,17 @@ eco-coverage: eco-sources
 # ECO stages
 # ------------------------------------------------------------------------------
 
-ECO_REGISTERS  := 'u_regs\.log_(code|way|set|bank)\[[0-9]+\]'
+# log_valid keeps 1.0's next-state function. log_overflow takes the
+# multiple-error flag of the ranked bank, which differs from 1.0's lowest
+# bank when the one reporting bank sends an unranked code.
+ECO_REGISTERS  := 'u_regs\.log_(code|way|set|bank)\[[0-9]+\]' 'u_regs\.log_overflow'
 ECO_PREFIX     := eco11_
 ECO_THREADS    ?= 8
 
 # New cells take free sites within ECO_PLACE_MARGIN um of where their
 # connections put them, where at most ECO_DENSITY_LIMIT of the M2 and M3
 # tracks are used.
-ECO_PLACE_MARGIN  ?= 12
+ECO_PLACE_MARGIN  ?= 16
 ECO_DENSITY_LIMIT ?= 0.25
 
 # Setup margin of the cones' repair on placement estimates, in ps. The

@@ -131,8 +131,11 @@ proc has_loads {net} {
 
 # A gate goes when its output has no load. Registers, clock cells and macros
 # stay, and the nets left behind on kept cells are rerouted.
+# Sites of removed gates are filled again at the end, since a row broken by
+# an empty site leaves its n-well without a tap.
 set removed_cells {}
 set removed_nets 0
+set gaps {}
 while {[llength $old_nets]} {
   set net [lindex $old_nets 0]
   set old_nets [lrange $old_nets 1 end]
@@ -158,6 +161,8 @@ while {[llength $old_nets]} {
       }
     }
     lappend removed_cells "[$inst getName] [$master getName]"
+    set box [$inst getBBox]
+    lappend gaps [list [$inst getOrient] [$box xMin] [$box xMax] [$box yMin] [$box getDY]]
     odb::dbInst_destroy $inst
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -315,7 +320,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-log_cmd detailed_placement -max_displacement $::env(ECO_PLACE_MARGIN)
+log_cmd detailed_placement -max_displacement [expr {2 * $::env(ECO_PLACE_MARGIN)}]
 
 # ------------------------------------------------------------------------------
 # Repair of the new cones
@@ -401,7 +406,6 @@ proc overlaps {box cells} {
 }
 
 set kept_spacers 0
-set gaps {}
 foreach spacer $spacers {
   lassign $spacer name master_name orient x y
   set status [lindex [dict get $start_cells $name] 4]

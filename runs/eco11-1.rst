@@ -3,9 +3,11 @@ eco11-1
 =======
 
 The release 1.1 functional ECO (``make eco-func``) on the final database of
-release 1.0, built in the session's checkout with the 1.0 stages of
-signoff-3 kept by their stamps. The held-wire route was tried in four forms
-before it reached no marker, and the cones were then repaired for setup.
+release 1.0, built in the session's checkout at commit 8d397de, with the
+1.0 stages of signoff-3 kept by their stamps. The held-wire route was tried in five forms before it reached no marker, and the cones were
+then repaired for setup at two margins. The final run took 6 min for the
+cones, 9 min for the route at 14 threads (14 GB) and 8 min for the timing of
+both modes.
 
 Cones
 =====
@@ -61,12 +63,24 @@ with slews up to 233 ps::
 
 Before routing, with no wire on the new nets, the same endpoints read
 +265 ps. The cone step now repairs the new cells and nets on placement
-estimates, with every other cell and net held: 11 slew misses took 20
-buffers, and setup repair resized 49 new cells (38 by flavour) and added 14
-buffers, from -312 ps to a worst of -25.5 ps on the estimates, that one on a
-1.0 path that the repair may not touch. Hold repair on estimates was tried
-and dropped: it read 4,361 endpoints of 1.0 as misses and stopped
-(RSZ-3009) on a held net.
+estimates, with every other cell and net held. Hold repair on estimates was
+tried and dropped: it read 4,361 endpoints of 1.0 as misses and stopped
+(RSZ-3009) on a held net. The routed results at two setup margins of that
+repair are given in the following table (SS, func; TT and FF as in 1.0).
+
+================  ==========  =========  ==============  ===========
+Repair margin     Buffers     Resized    Setup SS        Worst
+================  ==========  =========  ==============  ===========
+none              0           0          -468.5 ps       ``log_set[5]``
+40 ps (flow's)    34          49         -74.2 ps        cones
+160 ps            60          112        -2.2 ps         ``log_way[2]``
+================  ==========  =========  ==============  ===========
+
+At 160 ps one endpoint is left, ``log_way[2]`` at -2.2 ps, and the next is
+``log_set[5]`` at +39.6 ps. The rerouted cones read about 114 ps worse than
+their estimates at the 40 ps margin, because their wires detour round the
+held ones. Hold is unchanged from 1.0: +8.2, +8.7 and +3.2 ps at SS, TT and
+FF in func, and shift mode passes at every corner (worst hold +8.8 ps at FF).
 
 Result
 ======
@@ -76,10 +90,10 @@ The results of the repaired run are given in the following table.
 ==================================  ==================
 Item                                eco11-1
 ==================================  ==================
-Cells added (cones, repair)         289 (255, 34)
+Cells added (cones, repair)         315 (255, 60)
 Gates removed                       147
-Fill cells lifted, put back         12,122, 11,813
-Nets routed                         390
+Fill cells lifted, put back         13,444, 13,121
+Nets routed                         416
 Nets removed                        147
 Markers                             0
 Cells of 1.0 moved                  0

@@ -37,6 +37,8 @@ figure that the run does not produce.
    eco-4       08f53a6     ECO           -4.0      -0.026      +3.2 ps    --        0       --           87,813
    eco-4 vt    0fbc533     flavour swap  +18.4     0.0         +3.2 ps    --        --      --           87,813
    signoff-3   0fbc533     sign-off      +18.4     0.0         +3.2 ps    --        0       12,852       87,813
+   eco11-1     8d397de     ECO 1.1       -2.2      -0.002      +3.2 ps    --        0       --           88,128
+   signoff-4   7076ef0     sign-off 1.1  -2.2      -0.002      +3.2 ps    --        68      12,869       88,128
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
@@ -66,6 +68,12 @@ signoff-3    0fbc533   every check, both modes, three corners,   SIGNOFF PASS, 2
                        lock compared                             own scripts PASS on the same build
 release-1.0  773ab80   every check with --release, lock and      SIGNOFF PASS, 30 passed, record 19 of 19
                        record compared                           figures equal; own scripts PASS
+eco-bench-1  08b8093   1.1 bench, mutants and coverage on the    PASS, 12 of 12 runs, 30 of 30 and 20 of 20,
+                       patched copies; 1.1 bench on 1.0 RTL      99.05% lines; on 1.0 RTL errors and races fail
+signoff-4    7076ef0   ECO configuration, every check, frozen    FAIL: slack (-2.2 ps SS), equiv and rtl
+                       from 1.0's final database                 (log_overflow), lvs and drc (empty sites),
+                                                                 routing (corner spacing); frozen and goals
+                                                                 PASS; own scripts PASS
 ===========  ========  ========================================  =============================================
 
 The project's own checks are given in the following table.
@@ -115,4 +123,8 @@ ci-9              44b1b5f   .ci/run on a clean clone, empty HOME,     9 passed, 
                             beside the hand-off views (3 cores)       three views sessions pinned to 3 cores
 ci-10             40270a6   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 12.1 min (725 s)
                             beside a one-minute views check
+views-4           8d397de   make views and views-check on the ECO     PASS at 5 ps: largest 0.1 ps at SS, TT and FF;
+                            database of eco11-1                       s_axi_awready and bvalid +9.1 ps at SS on 1.0
+ci-11             8d397de   .ci/run on a clean clone, empty HOME,     12 passed, 0 failed in 14.4 min (862 s), with
+                            beside the ECO's route                    the 1.1 bench, mutants and coverage
 ================  ========  ========================================  =============================================

@@ -117,27 +117,27 @@ built     = "build/eco/snoop_filter_eco_removed.toml"
 [frozen]
 start  = "build/flow/results/asap7/snoop_filter/base/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "gates of the 1.0 next-state cones of log_code, log_way, log_set and log_bank, left without loads by the 1.1 cones"
+reason = "gates of the 1.0 next-state cones of log_overflow, log_code, log_way, log_set and log_bank, left without loads by the 1.1 cones"
 
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
 
-# The copied cones are 255 cells (cone.py on the 1.1 netlist). Slew, setup
+# The copied cones are 270 cells (cone.py on the 1.1 netlist). Slew, setup
 # or hold repair on the changed nets may add up to one buffer for each copied
-# cell, so the ECO adds at most 2 x 255 cells.
+# cell, so the ECO adds at most 2 x 270 cells.
 [[goal]]
 figure = "cells_added"
-max    = 510
+max    = 540
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# The nets whose pins changed are the 255 nets of the copied cones, the 60
-# nets of their repair buffers, the 101 nets of 1.0 that gain or lose pins,
-# all of which are routed, and the 147 nets of 1.0 that go with the removed
+# The nets whose pins changed are the 270 nets of the copied cones, the 58
+# nets of their repair buffers, the 107 nets of 1.0 that gain or lose pins,
+# all of which are routed, and the 164 nets of 1.0 that go with the removed
 # gates. signoff counts all of them as rerouted, and no other net may change.
 [[goal]]
 figure = "nets_rerouted"
-max    = 563
+max    = 599

@@ -9,6 +9,13 @@ ASAP7 with the yield-approved cell list at 900 MHz, with 20 SRAM macros. The
 design is described in the specification (`doc/spec.rst`) and its ports and
 registers in the interface (`doc/interface.rst`).
 
+Release 1.1 (error-log ranking) is built as a functional ECO on 1.0's
+final database and is not yet signed off: its sign-off run (signoff-4)
+failed setup at SS by 2.2 ps, equivalence at `log_overflow`, the well checks
+at the removed gates' sites and corner spacing at the new wires. Each stands
+in `signoff/pending`, and the first two causes are fixed in the scripts but
+not yet signed off (section Release 1.1).
+
 The block is signed off and released as 1.0 (commit 773ab80, run
 release-1.0). `make signoff` from a clean clone of commit 0fbc533 gave SIGNOFF
 PASS at `snoop_filter` with an empty `signoff/pending`, and every own script
@@ -83,6 +90,74 @@ above; its record check found all 19 recorded figures again.
   figures were recorded by signoff-3 on the same database and compared by
   the release run.
 
+## Release 1.1
+
+Release 1.1 changes the error log only: errors are ranked by code (2, 4, 5,
+1, 3 from highest), a held error is replaced by one of strictly higher rank,
+and of several banks in one cycle the highest rank is captured (interface,
+ERR_LOG and Revisions). It is made as a functional ECO on release 1.0's final
+database, and `rtl/`, the 1.0 scripts and the 1.0 configuration are
+unchanged, so `make` still rebuilds and signs off 1.0.
+
+- `eco/sf_regs.patch` and `eco/bench.patch` are applied by make to copies in
+  `build/eco`. The patched RTL is synthesized with the 1.0 settings in a work
+  folder of its own, and that netlist is the ECO configuration's
+  `files.synth`.
+- `make eco-func` copies the next-state cones of the 17 changed log
+  registers (270 cells) into 1.0's `6_final.odb` under the prefix `eco11_`,
+  removes the 163 gates of 1.0 left without loads and fills their sites, repairs the new cones on
+  placement estimates with every 1.0 cell and net held, routes only the
+  changed nets around held wires, and runs the flow's final stage and GDS
+  merge in the variant folder `eco11` (specification, section Functional ECO
+  of revision 1.1; run eco11-1).
+- `signoff/snoop_filter_eco.toml` includes the same locked limits, names the
+  patched RTL, bench and netlist, and adds `[frozen]` from 1.0's
+  `6_final.odb` (ports, clock tree, placement, pins, pin order and outline),
+  with the removed gates listed in `signoff/snoop_filter_eco_removed.toml`,
+  which make writes again and sign-off compares. Its goals: cells moved 0,
+  cells added at most 540 (twice the copied cones), nets rerouted at most
+  the 599 changed nets.
+- The bench of 1.1 passes all 12 runs on the patched copy, with 30 of 30 and
+  20 of 20 mutants and 99.05% of lines covered; its errors and races runs
+  fail on 1.0's RTL. The 1.0 bench still passes on 1.0's RTL. CI runs both.
+
+![ECO database by unit, new cells marked](runs/signoff-4-units.png)
+
+The picture shows the ECO database of run signoff-4 by unit, with its 315
+new cells drawn a micron larger in red: they lie along the north strip
+between the banks' error registers and the log registers beside the west
+edge, where 1.0's cone gates lay.
+
+Sign-off of the ECO (run signoff-4, `make signoff-eco SIGNOFF_ARGS=--record`
+in the session's checkout on the database of commit 8d397de, with the 1.0
+stages of signoff-3 kept by their stamps) did not pass. The frozen check
+passed every item: ports, clock tree, placement, pins, pin order and outline
+unchanged, 0 cells moved, 315 added and the 147 listed gates removed. Bench,
+mutants, coverage, gate-level simulation, structure, crossings, grid, IR
+drop, electrical, clocks, constraints and exceptions passed, and every own
+script passed on the ECO's netlists and databases (SLVT 8.02% of 78,448
+cells, 16 of 16 chains shifted, no unknown output after reset, the
+placed-design check). What failed, and the fix, is given below; each stands
+in `signoff/pending`.
+
+| Item | Figure (signoff-4) | Cause | Fix |
+|---|---|---|---|
+| Setup, func, SS | -2.2 ps at `u_regs.log_way[2]`, next +39.6 ps | new wires detour round held ones, about 114 ps worse than the repair's estimates | flavour-swap stage on the routed ECO, not written yet |
+| Equivalence and RTL check | `u_regs.log_overflow` differs; 40 `u_rsp_queue` entry bits 76 and 77 unmatched in the RTL check | `log_overflow` takes the multiple-error flag of the ranked bank, which differs from 1.0's when the only reporting bank sends an unranked code, so its cone was not copied; the unmatched bits were not read | `log_overflow` added to the copied registers (committed, see below) |
+| LVS wells, DRC FIN.W.2 and WELL.W.1 | 3 n-wells without a tap, 22 well-width markers at x 227 to 236 um | sites of removed gates were left empty, so the rows broke | the removed gates' sites are filled again (committed, see below) |
+| Routing corner spacing, DRC M2.S.6 and M3.S.6 | 4 and 68 corner-spacing violations in the routing check, 3 and 41 deck markers, at the new wires | the scratch router keeps no corner spacing to the held wires, which it sees as special shapes | open |
+
+After signoff-4, `log_overflow` was added to the copied registers and the
+removed gates' sites are filled again. Those two changes are committed with
+their cone step's figures (270 cells copied and 58 repair buffers, 163 gates
+removed, 435 nets to route), from which the removed-cell list and the goals
+in `signoff/` were written again. Their route, timing and sign-off were not
+finished in this session, so signoff-4's figures are those of the previous
+database. The from-empty
+release run of both configurations, which the issue plans at about five and
+a half hours, was not started. Release 1.1 is therefore not released.
+
+
 ## Status
 
 Closed:
@@ -125,10 +200,16 @@ Closed:
   - a swap stage after it (`make eco-vt`), which repairs setup misses of the
     ECO's new route by threshold-voltage swaps alone, keeping every
     footprint and wire (eco-4: one flop to LVT, -4.0 ps to +18.4 ps at SS).
+- Release 1.1 ECO stage and configuration (section Release 1.1): bench,
+  mutants and coverage of the patched copies pass (eco-bench-1), the held-wire
+  route reaches 0 markers with no other net changed (eco11-1), the frozen
+  check and goals pass, and the views pass their check (views-4); sign-off
+  failed (signoff-4).
 - CI in two lanes at pinned thread counts, within its 20-minute aim (ci-8:
   12.6 min on a clean clone of 7b5641d, the machine otherwise idle; ci-9:
   11.6 min on a clean clone of 44b1b5f, beside three views sessions;
-  ci-10: 12.1 min on a clean clone of 40270a6).
+  ci-10: 12.1 min on a clean clone of 40270a6; ci-11: 14.4 min with the 1.1
+  steps, 12 of 12, on a clean clone of 8d397de).
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
   arc of the timing graph, output tables filled at loads outside the block
@@ -136,7 +217,19 @@ Closed:
   the 44 checked port arcs is within 0.1 ps of the flat routed block at SS,
   TT and FF (views-3, `doc/integration.rst`).
 
-Open and listed weaknesses (`signoff/pending` is empty):
+Open and listed weaknesses (`signoff/pending` lists the release 1.1 items
+of the table in section Release 1.1; nothing of 1.0):
+- Release 1.1 is not signed off, and its from-empty release run was not
+  started. The held-wire route holds the clock nets' non-default rule only as
+  the LEF's spacing, so new wires may lie nearer a clock wire than its
+  double spacing, and it keeps no corner spacing to held wires (signoff-4).
+- The 1.1 ECO's port arcs differ from 1.0's: `s_axi_awready` and
+  `s_axi_bvalid` clock-to-output +9.1 ps at SS, the input arcs up to 3.0 ps
+  (`doc/integration.rst`, section Release 1.1).
+- The interface does not state in which core cycle a register write acts
+  relative to its handshake, so the 1.1 bench checks the clear race by the
+  order of its outcomes over 21 offsets, and no test logs an error in the
+  cycle in which a core reset takes effect.
 - The detailed router cannot route only the changed nets of a routed block,
   so the ECO routes the whole block again. The new route moved the worst
   setup by 19 to 27 ps against the figure that the repair read (eco-3,
@@ -167,8 +260,10 @@ Open and listed weaknesses (`signoff/pending` is empty):
 
 ## Sign-off
 
-`signoff run signoff/snoop_filter.toml` is the sign-off, and only SIGNOFF PASS
-signs the block off. Items that still fail stand in `signoff/pending`, one
+`signoff run signoff/snoop_filter.toml` is the sign-off of release 1.0 and
+`signoff run signoff/snoop_filter_eco.toml` that of the 1.1 ECO, and only
+SIGNOFF PASS signs either off. `make signoff` runs both, each beside the own
+scripts on its own netlists and databases. Items that still fail stand in `signoff/pending`, one
 row each with its figure, cause and run. `runs/signoff.csv` holds the main
 figures of run signoff-3, written by `signoff run --record`. The
 block is one level with no hardened partition, so no flat-timing script is
@@ -183,7 +278,7 @@ is a goal on the bench's `bench_max_rmw_cycles` figure in the locked limits.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test command: bench, mutants, coverage and own checks beside the flow through placement, then the placed-design check, the scan shift and `signoff run --early` side by side |
+| `make test` | The CI test command: bench, mutants, coverage and own checks of 1.0 and the bench, mutants and coverage of 1.1, beside the flow through placement, then the placed-design check, the scan shift and `signoff run --early` side by side |
 | `make bench` | `signoff run signoff/snoop_filter.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the same for mutants and coverage |
 | `make model` | the two Murphi models with rumur (outside CI) |
@@ -191,7 +286,10 @@ is a goal on the bench's `bench_max_rmw_cycles` figure in the locked limits.
 | `make own-checks` | the project's own scripts on their test cases |
 | `make scan-shift`, `make xcheck`, `make cell-checks` | scan shift, four-state check and approved-cell check on the built netlists |
 | `make signoff` | the whole build, every own script and `signoff run` with every check (synthesis to global route 64 min at 12 threads, routing 65 min and the ECO 82 min at 14 threads, the swap stage 4 min, the final stage 7 min, and the sign-off run with the own scripts 26 min at 12 jobs, in grt-4, route-2, eco-4 and signoff-3) |
-| `make handoff` | the hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make eco-func` | the release 1.1 ECO on 1.0's final database, into `build/flow/results/asap7/snoop_filter/eco11/`: patched copies and their synthesis, cones, held-wire route, timing, final stage |
+| `make eco-bench`, `make eco-mutants`, `make eco-coverage` | bench, mutants and coverage of the patched copies (`signoff/snoop_filter_eco.toml`) |
+| `make signoff-base`, `make signoff-eco` | the sign-off of one configuration with its own scripts; `make signoff` runs both, 1.0 first |
+| `make handoff` | the hand-off views of 1.0 in `build/views/` and of 1.1 in `build/views-1.1/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make views-check` | each Liberty model against the flat routed block, at 5 ps |
 | `make unit-picture` | the layout picture by unit, from the final database |
 
