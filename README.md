@@ -151,9 +151,13 @@ After signoff-4, `log_overflow` was added to the copied registers and the
 removed gates' sites are filled again. Those two changes are committed with
 their cone step's figures (270 cells copied and 58 repair buffers, 163 gates
 removed, 435 nets to route), from which the removed-cell list and the goals
-in `signoff/` were written again. Their route, timing and sign-off were not
-finished in this session, so signoff-4's figures are those of the previous
-database. The from-empty
+in `signoff/` were written again. That cone step wrote its lists and a
+database that reads back whole (277,696 instances), and openroad then
+stopped on exit with a heap corruption ("corrupted double-linked list",
+signal 6), so make took the step as failed; the same stop followed a failed
+placement earlier in the session, and its cause was not read. The route,
+timing and sign-off of the changed cones were not run in this session, so
+signoff-4's figures are those of the previous database. The from-empty
 release run of both configurations, which the issue plans at about five and
 a half hours, was not started. Release 1.1 is therefore not released.
 
