@@ -100,3 +100,26 @@ Cells of 1.0 moved                  0
 ==================================  ==================
 
 Not run here: the DRC deck and LVS, which sign-off runs.
+
+Second run (eco11-2)
+====================
+
+After signoff-4, ``log_overflow`` joined the copied registers, the removed
+gates' sites are filled again and the placement margin is 16 um (commit
+95fa3ec). ``make eco-func`` ran the cone step, which wrote its database and
+lists and then stopped on exit with a heap corruption (signal 6), so make
+took it as failed. The route step and the func timing were then run by hand
+on that database with the stage's own scripts and settings (14 threads).
+
+==================================  ==================
+Item                                eco11-2
+==================================  ==================
+Cells added (cones, repair)         328 (270, 58)
+Gates removed                       163
+Nets routed                         435, 0 markers, 10.2 min
+Setup, func, SS / TT / FF           +17.9 / +212.4 / +299.5 ps
+Hold, func, SS / TT / FF            +8.2 / +8.7 / +3.2 ps
+==================================  ==================
+
+Not run on this database: shift-mode timing, the final stage, the GDS and
+sign-off.

@@ -39,6 +39,7 @@ figure that the run does not produce.
    signoff-3   0fbc533     sign-off      +18.4     0.0         +3.2 ps    --        0       12,852       87,813
    eco11-1     8d397de     ECO 1.1       -2.2      -0.002      +3.2 ps    --        0       --           88,128
    signoff-4   7076ef0     sign-off 1.1  -2.2      -0.002      +3.2 ps    --        68      12,869       88,128
+   eco11-2     95fa3ec     ECO 1.1       +17.9     0.0         +3.2 ps    --        0       --           88,141
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.

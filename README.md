@@ -155,9 +155,12 @@ in `signoff/` were written again. That cone step wrote its lists and a
 database that reads back whole (277,696 instances), and openroad then
 stopped on exit with a heap corruption ("corrupted double-linked list",
 signal 6), so make took the step as failed; the same stop followed a failed
-placement earlier in the session, and its cause was not read. The route,
-timing and sign-off of the changed cones were not run in this session, so
-signoff-4's figures are those of the previous database. The from-empty
+placement earlier in the session, and its cause was not read. Its route and func
+timing were then run by hand on that database (run eco11-2): 435 nets
+routed with 0 markers and no other net changed, setup +17.9, +212.4 and
++299.5 ps and hold +8.2, +8.7 and +3.2 ps at SS, TT and FF. Shift mode, the
+final stage and sign-off were not run on it, so signoff-4's figures are
+those of the previous database. The from-empty
 release run of both configurations, which the issue plans at about five and
 a half hours, was not started. Release 1.1 is therefore not released.
 
