@@ -107,8 +107,8 @@ Second run (eco11-2)
 After signoff-4, ``log_overflow`` joined the copied registers, the removed
 gates' sites are filled again and the placement margin is 16 um (commit
 95fa3ec). ``make eco-func`` ran the cone step, which wrote its database and
-lists and then stopped on exit with a heap corruption (signal 6), so make
-took it as failed. The route step and the func timing were then run by hand
+lists, then hit a heap corruption on exit (signal 6) and hung until it was
+ended by hand. The route step and the func timing were then run by hand
 on that database with the stage's own scripts and settings (14 threads).
 
 ==================================  ==================

@@ -152,10 +152,11 @@ removed gates' sites are filled again. Those two changes are committed with
 their cone step's figures (270 cells copied and 58 repair buffers, 163 gates
 removed, 435 nets to route), from which the removed-cell list and the goals
 in `signoff/` were written again. That cone step wrote its lists and a
-database that reads back whole (277,696 instances), and openroad then
-stopped on exit with a heap corruption ("corrupted double-linked list",
-signal 6), so make took the step as failed; the same stop followed a failed
-placement earlier in the session, and its cause was not read. Its route and func
+database that reads back whole (277,696 instances), and openroad then hit a
+heap corruption on exit ("corrupted double-linked list", signal 6) and hung
+until it was ended by hand, so the step never finished; the same fault
+followed a failed placement earlier in the session, and its cause was not
+read. Its route and func
 timing were then run by hand on that database (run eco11-2): 435 nets
 routed with 0 markers and no other net changed, setup +17.9, +212.4 and
 +299.5 ps and hold +8.2, +8.7 and +3.2 ps at SS, TT and FF. Shift mode, the
