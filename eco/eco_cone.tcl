@@ -105,7 +105,7 @@ foreach target [dict get $cone targets] {
   set pin [$register findITerm D]
   set old [$pin getNet]
   $pin disconnect
-  lappend old_nets $old
+  lappend old_nets [$old getName]
   set name [dict get $target net]
   if {![dict exists $new_nets $name]} {
     utl::error FLW 964 "D net $name of [dict get $target register] is not inside the cone."
@@ -136,10 +136,14 @@ proc has_loads {net} {
 set removed_cells {}
 set removed_nets 0
 set gaps {}
+# The queue holds names, and each is looked up again when taken, because a
+# net can be queued twice (two registers on one old D net, or one net into
+# two removed gates) and destroyed in between: a handle kept across its
+# destruction points at freed memory.
 while {[llength $old_nets]} {
-  set net [lindex $old_nets 0]
+  set net [$block findNet [lindex $old_nets 0]]
   set old_nets [lrange $old_nets 1 end]
-  if {[$net isSpecial] || [has_loads $net]} {
+  if {$net eq "NULL" || [$net isSpecial] || [has_loads $net]} {
     continue
   }
   set drivers {}
@@ -156,7 +160,7 @@ while {[llength $old_nets]} {
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
       if {$input ne "NULL" && [$input getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
-        lappend old_nets $input
+        lappend old_nets [$input getName]
         dict set changed_nets [$input getName] 1
       }
     }
@@ -383,7 +387,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-set new_cells [concat $new_cells $repair_cells]
+# The list is built again from the database, since the repair may have
+# removed a cone buffer whose handle would now point at freed memory.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[string match "${prefix}*" [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
 widen_window $new_cells
 lift_spacers
 log_cmd detailed_placement -max_displacement [expr {2 * $::env(ECO_PLACE_MARGIN)}]
