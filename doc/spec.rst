@@ -1069,7 +1069,21 @@ special with its shapes, patch rectangles included, as special wires, so both
 routers treat them as fixed. The new wires are copied into the patched
 database by decoding and encoding each wire, and the step stops if any other
 net's wires differ from the start by one record, if a changed net is left
-without wires, or if the router leaves a marker. The final stage of the flow
+without wires, or if the router leaves a marker.
+
+The detailed router keeps no corner spacing between its own wires and
+special wires: in run eco11-1, sign-off's routing check read 72 corners of
+new wires too close to held ones, while the router had reported none. The
+kit's technology LEF keeps convex corners of different nets 20 nm apart on
+M2 and M3, where neighbouring tracks leave 18 nm, and 40 nm apart on M4 to
+M7. Each round of the route step therefore checks the new metal against the
+held shapes within 10 um of the changed nets' cells, and among the changed
+nets, and closes every corner found with an obstruction over the gap
+between the two corners, on its layer. The router reads the design once a
+session, so each round is a session of its own that makes the obstructions
+of the rounds before and routes every changed net again, at most four
+rounds (``ECO_ROUTE_ROUNDS``). Only a round that finds no such corner is
+spliced in, and the step stops if none does. The final stage of the flow
 then writes the final database and streams the GDS in the variant's own
 folder, whose layer map finds the LEF files beside the DEF.
 

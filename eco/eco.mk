@@ -132,13 +132,24 @@ eco-cone: eco-synth final
 			ECO_CHANGED_NETS=$(ECO_RESULTS)/5_6_changed_nets.txt \
 			ECO_REMOVED_CELLS=$(ECO_RESULTS)/5_6_removed_cells.txt)
 
-# Only the changed nets are routed, every other wire held (route_changed.tcl)
+# Only the changed nets are routed, every other wire held (route_changed.tcl).
+# Each round is a session of its own; a round that finds corners of changed
+# nets too close to other metal closes them for the next, and the last round
+# splices the wires in. The stage fails if no round ends clean.
+ECO_ROUTE_ROUNDS ?= 4
+ECO_ROUTE_WORK   := $(abspath $(ECO_DIR)/route)
+
 eco-route: eco-cone
-	$(call eco_stage,route,eco/route_changed.tcl $(ECO_RESULTS)/5_6_eco_cone.odb $(ECO_RESULTS)/5_6_changed_nets.txt,\
-		$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/route_changed.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
-			ECO_PATCHED_ODB=$(ECO_RESULTS)/5_6_eco_cone.odb ECO_CHANGED_NETS=$(ECO_RESULTS)/5_6_changed_nets.txt \
-			ECO_ROUTED_ODB=$(ECO_RESULTS)/5_7_eco_route.odb ECO_WORK=$(abspath $(ECO_DIR)/route) \
-			ECO_THREADS=$(ECO_THREADS))
+	$(call eco_stage,route,eco/eco.mk eco/route_changed.tcl $(ECO_RESULTS)/5_6_eco_cone.odb $(ECO_RESULTS)/5_6_changed_nets.txt,\
+		rm -rf $(ECO_ROUTE_WORK) && mkdir -p $(ECO_ROUTE_WORK) && \
+		for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+			$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/route_changed.tcl) RUN_LOG_NAME_STEM=5_7_eco_route_$$round \
+				ECO_PATCHED_ODB=$(ECO_RESULTS)/5_6_eco_cone.odb ECO_CHANGED_NETS=$(ECO_RESULTS)/5_6_changed_nets.txt \
+				ECO_ROUTED_ODB=$(ECO_RESULTS)/5_7_eco_route.odb ECO_WORK=$(ECO_ROUTE_WORK) \
+				ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_THREADS=$(ECO_THREADS) || exit 1; \
+			[ "$$(cat $(ECO_ROUTE_WORK)/round_state 2>/dev/null)" = again ] || break; \
+		done && \
+		[ "$$(cat $(ECO_ROUTE_WORK)/round_state 2>/dev/null)" = done ])
 
 # Slack of the routed ECO in each mode, on the flow's extraction
 ECO_TIMING_PINS := u_regs.log_*/D

@@ -88,6 +88,7 @@ foreach lef {
 }
 read_def $work/patched.def
 set block [ord::get_db_block]
+set tech  [$block getTech]
 
 # ------------------------------------------------------------------------------
 # Wire shapes
@@ -161,6 +162,139 @@ proc wire_shapes {wire} {
 # Every net off the list becomes special, with its wire replaced by special
 # wires of the same shapes, so that the routers leave it alone and the
 # detailed router takes its shapes as fixed obstacles.
+# ------------------------------------------------------------------------------
+# Corner spacing against held wires
+# ------------------------------------------------------------------------------
+
+# The detailed router keeps no corner spacing between its wires and special
+# wires: its check reads none there, and sign-off found 72 such corners at
+# the new wires of eco11-1. The kit's technology LEF (LEF58_CORNERSPACING,
+# CONVEXCORNER) keeps convex corners of different nets 20 nm apart on M2 and
+# M3, where neighbouring tracks leave 18 nm, and 40 nm apart on M4 to M7.
+# The held shapes on those layers near the changed nets are therefore kept on
+# a grid, every round of routing is checked against them and among the
+# changed nets, and each corner found too close becomes a small routing
+# obstruction for the next round.
+set units [$block getDbUnitsPerMicron]
+set corner_layers [dict create]
+foreach {layer spacing} {M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040} {
+  dict set corner_layers $layer [expr {round($spacing * $units)}]
+}
+set grid_step [expr {2 * $units}]
+set window_margin [expr {10 * $units}]
+
+set window {}
+foreach name [dict keys $changed] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {![llength $window]} {
+      set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $window x1 y1 x2 y2
+      set window [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+  }
+}
+lassign $window x1 y1 x2 y2
+set window [list [expr {$x1 - $window_margin}] [expr {$y1 - $window_margin}] \
+  [expr {$x2 + $window_margin}] [expr {$y2 + $window_margin}]]
+
+# Metal of a via on each layer, {layer x1 y1 x2 y2} about its origin
+set via_metal [dict create]
+proc via_boxes {via x y} {
+  set name [$via getName]
+  if {![dict exists $::via_metal $name]} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] eq "ROUTING"} {
+        lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set ::via_metal $name $boxes
+  }
+  lmap box [dict get $::via_metal $name] {
+    lassign $box layer bx1 by1 bx2 by2
+    list $layer [expr {$x + $bx1}] [expr {$y + $by1}] [expr {$x + $bx2}] [expr {$y + $by2}]
+  }
+}
+
+# Shapes as {layer x1 y1 x2 y2} on the checked layers, vias as their metal
+proc metal_boxes {shapes} {
+  set boxes {}
+  foreach shape $shapes {
+    if {[llength $shape] == 3} {
+      set found [via_boxes {*}$shape]
+    } else {
+      set found [list [lreplace $shape 0 0 [[lindex $shape 0] getName]]]
+    }
+    foreach box $found {
+      if {[dict exists $::corner_layers [lindex $box 0]]} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+set held_grid [dict create]
+proc grid_add {grid_name box net} {
+  upvar #0 $grid_name grid
+  lassign $box layer x1 y1 x2 y2
+  lassign $::window wx1 wy1 wx2 wy2
+  if {$x2 < $wx1 || $x1 > $wx2 || $y2 < $wy1 || $y1 > $wy2} {
+    return
+  }
+  for {set gx [expr {$x1 / $::grid_step}]} {$gx <= $x2 / $::grid_step} {incr gx} {
+    for {set gy [expr {$y1 / $::grid_step}]} {$gy <= $y2 / $::grid_step} {incr gy} {
+      dict lappend grid $layer,$gx,$gy [list $x1 $y1 $x2 $y2 $net]
+    }
+  }
+}
+
+# Rectangles of a grid within reach of a box, {x1 y1 x2 y2 net}
+proc grid_near {grid_name layer x1 y1 x2 y2 reach} {
+  upvar #0 $grid_name grid
+  set found [dict create]
+  for {set gx [expr {($x1 - $reach) / $::grid_step}]} {$gx <= ($x2 + $reach) / $::grid_step} {incr gx} {
+    for {set gy [expr {($y1 - $reach) / $::grid_step}]} {$gy <= ($y2 + $reach) / $::grid_step} {incr gy} {
+      if {[dict exists $grid $layer,$gx,$gy]} {
+        foreach rect [dict get $grid $layer,$gx,$gy] {
+          dict set found $rect 1
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
+# Supply shapes of the original special nets
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        set boxes [via_boxes $via $x $y]
+      } else {
+        set boxes [list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+      foreach metal $boxes {
+        if {[dict exists $corner_layers [lindex $metal 0]]} {
+          grid_add held_grid $metal [$net getName]
+        }
+      }
+    }
+  }
+}
+
 set held 0
 set held_shapes 0
 foreach net [$block getNets] {
@@ -170,9 +304,13 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $wire] {
+    set shapes [wire_shapes $wire]
+    foreach shape $shapes {
       odb::dbSBox_create $swire {*}$shape NONE
       incr held_shapes
+    }
+    foreach metal [metal_boxes $shapes] {
+      grid_add held_grid $metal [$net getName]
     }
     odb::dbWire_destroy $wire
   }
@@ -185,21 +323,156 @@ utl::info FLW 985 "$held nets held as special nets, $held_shapes shapes."
 # Routing
 # ------------------------------------------------------------------------------
 
+# Obstructions of the rounds before, {layer x1 y1 x2 y2} in database units
+set round $::env(ECO_ROUTE_ROUND)
+set max_rounds $::env(ECO_ROUTE_ROUNDS)
+set obstruction_file $work/obstructions.txt
+set obstructions 0
+if {$round > 1} {
+  set file [open $obstruction_file r]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 5} {
+      lassign $line layer x1 y1 x2 y2
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      incr obstructions
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 997 "Unread line in $obstruction_file: $line"
+    }
+  }
+  close $file
+}
+file delete -force $work/round_state
+
 # Without timing data the global router takes every net of type CLOCK as
 # a clock net, so a listed leaf clock net runs from M4 up, where the route
 # stage had put leaf nets on M2 and M3.
 source [file dirname [file normalize [info script]]]/../flow/global_route.tcl
 global_route -congestion_report_file $work/congestion.rpt -verbose
 
+# Corners of changed nets' metal closer than the rule to another net's
+# corner, held or changed. Two rectangles face corner to corner where their
+# projections overlap on neither axis. A corner counts only where the same
+# net's metal does not go on past it, since it is then no convex corner of
+# the net's shape.
+proc corner_violations {} {
+  set ::new_grid [dict create]
+  set own [dict create]
+  foreach name [dict keys $::changed] {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      foreach box [metal_boxes [wire_shapes $wire]] {
+        grid_add ::new_grid $box $name
+      }
+    }
+  }
+  set found [dict create]
+  dict for {key rects} $::new_grid {
+    set layer [lindex [split $key ,] 0]
+    set rule [dict get $::corner_layers $layer]
+    foreach mine $rects {
+      lassign $mine ax1 ay1 ax2 ay2 name
+      set near [concat [grid_near ::held_grid $layer $ax1 $ay1 $ax2 $ay2 $rule] \
+                       [grid_near ::new_grid $layer $ax1 $ay1 $ax2 $ay2 $rule]]
+      foreach other $near {
+        lassign $other bx1 by1 bx2 by2 other_net
+        if {$other_net eq $name} {
+          continue
+        }
+        set dx [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+        set dy [expr {max($by1 - $ay2, $ay1 - $by2)}]
+        if {$dx < 0 || $dy < 0 || $dx * $dx + $dy * $dy >= $rule * $rule} {
+          continue
+        }
+        # Facing corners, and the directions from each towards the other
+        set sx [expr {$bx1 >= $ax2 ? 1 : -1}]
+        set sy [expr {$by1 >= $ay2 ? 1 : -1}]
+        set qx [expr {$sx > 0 ? $ax2 : $ax1}]
+        set qy [expr {$sy > 0 ? $ay2 : $ay1}]
+        set px [expr {$sx > 0 ? $bx1 : $bx2}]
+        set py [expr {$sy > 0 ? $by1 : $by2}]
+        if {![convex_corner $layer $name $mine $qx $qy $sx $sy] ||
+            ![convex_corner $layer $other_net $other $px $py [expr {-$sx}] [expr {-$sy}]]} {
+          continue
+        }
+        # Each pair once
+        if {[dict exists $found [list $layer $other_net $name $px $py $qx $qy]]} {
+          continue
+        }
+        dict set found [list $layer $name $other_net $qx $qy $px $py] 1
+      }
+    }
+  }
+  lsort [dict keys $found]
+}
+
+# The corner (x, y) of a net's rectangle is a convex corner of the net's
+# metal unless another of its rectangles covers the point one unit past it
+# along either edge, in the directions (sx, sy).
+proc convex_corner {layer net rect x y sx sy} {
+  set others [concat [grid_near ::held_grid $layer $x $y $x $y 1] [grid_near ::new_grid $layer $x $y $x $y 1]]
+  foreach other $others {
+    if {[lindex $other 4] ne $net || [lrange $other 0 3] eq [lrange $rect 0 3]} {
+      continue
+    }
+    lassign $other x1 y1 x2 y2
+    foreach {px py} [list [expr {$x + $sx}] $y $x [expr {$y + $sy}]] {
+      if {$px >= $x1 && $px <= $x2 && $py >= $y1 && $py <= $y2} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Rounds of routing. The detailed router reads the design once in a session
+# and does not see obstructions made after that, so each round is a session
+# of its own (eco.mk). The corners found in a round are closed by
+# obstructions over the gap between the two corners, on their layer, which
+# the next round makes before it routes, and from which the detailed router
+# keeps its minimum spacing.
 file delete -force $work/route_drc.rpt
 detailed_route -output_drc $work/route_drc.rpt -verbose 1
 
-# Markers and routed nets
 set markers 0
 if {[file exists $work/route_drc.rpt]} {
   set file [open $work/route_drc.rpt r]
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
+}
+set corners [corner_violations]
+utl::info FLW 994 "Routing round $round of at most $max_rounds: $markers markers, [llength $corners] corners closer than the rule, $obstructions obstructions read."
+set out [open $work/corners_round$round.txt w]
+foreach corner $corners {
+  lassign $corner layer name other_net qx qy px py
+  puts $out [format "%s %s %s at (%.4f %.4f) and (%.4f %.4f) um" $layer $name $other_net \
+    [expr {double($qx) / $units}] [expr {double($qy) / $units}] [expr {double($px) / $units}] [expr {double($py) / $units}]]
+}
+close $out
+
+if {[llength $corners] && $markers == 0 && $round < $max_rounds} {
+  set out [open $obstruction_file a]
+  foreach corner $corners {
+    lassign $corner layer name other_net qx qy px py
+    set x1 [expr {min($qx, $px)}]
+    set x2 [expr {max($qx, $px)}]
+    set y1 [expr {min($qy, $py)}]
+    set y2 [expr {max($qy, $py)}]
+    if {$x2 == $x1} {
+      incr x1 -1
+      incr x2
+    }
+    if {$y2 == $y1} {
+      incr y1 -1
+      incr y2
+    }
+    puts $out "$layer $x1 $y1 $x2 $y2"
+  }
+  close $out
+  set out [open $work/round_state w]
+  puts $out again
+  close $out
+  utl::info FLW 995 "[llength $corners] corners closed for round [expr {$round + 1}]."
+  exit
 }
 
 write_db $work/scratch.odb
@@ -216,6 +489,9 @@ foreach name [dict keys $changed] {
 utl::info FLW 986 "$routed of [dict size $changed] changed nets routed, $markers markers."
 if {$markers > 0} {
   utl::error FLW 987 "The detailed router left $markers markers, listed in $work/route_drc.rpt."
+}
+if {[llength $corners]} {
+  utl::error FLW 996 "[llength $corners] corners of changed nets stay closer than the rule after $round rounds, listed in $work/corners_round$round.txt."
 }
 if {[llength $missing]} {
   utl::error FLW 988 "[llength $missing] changed nets have no wire after routing: [join [lrange $missing 0 4] {, }]"
@@ -394,6 +670,9 @@ if {[llength $missing]} {
 }
 
 file rename -force $work/routed.odb $::env(ECO_ROUTED_ODB)
+set out [open $work/round_state w]
+puts $out done
+close $out
 
 # Summary
 set file [open /proc/self/status r]
