@@ -1056,13 +1056,20 @@ The cones are therefore repaired on placement estimates before routing,
 while every other cell and net is held, with the flow's slew margin of 25%
 and a setup margin of 160 ps (``ECO_CONE_SETUP_MARGIN``). At the flow's
 40 ps the routed cones still read -74 ps at SS, because their new wires
-detour round the held ones. The repair resized 125 new cells, 88 of them by
-flavour, and added 58 buffers, which take the prefix as well. Hold is left to the extracted figures
+detour round the held ones. The 1.0 registers that feed the cones are held
+too, and two of drive 1 reached cone gates 90 um away at up to 342 ps at SS
+after routing, against the limit of 320 ps, while the repair cannot buffer a
+net in front of its held 1.0 loads. A cone input whose driver lies more than
+40 um from its new loads therefore gets a buffer of its own that takes those
+loads, placed at most 20 um from the driver (``ECO_INPUT_BUFFER_DISTANCE``,
+``ECO_INPUT_BUFFER_STEP``): 24 inputs in run eco11-4. The repair then
+resized 141 new cells, 96 of them by flavour, and added 46 buffers. Input
+and repair buffers take the prefix as well. Hold is left to the extracted figures
 after the route, since the estimates read thousands of 1.0 endpoints as hold
 misses that the extraction of 1.0 does not.
 
-The changed nets are the new nets (328), the 1.0 nets that gain or lose
-pins (107) and the 1.0 nets removed with the dead gates (164), and no
+The changed nets are the new nets (340), the 1.0 nets that gain or lose
+pins (107) and the 1.0 nets removed with the dead gates (163), and no
 others. Their old wires are removed. They are routed in a scratch session
 read from the DEF of the patched database, in which every other net is made
 special with its shapes, patch rectangles included, as special wires, so both

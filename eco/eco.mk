@@ -102,6 +102,14 @@ ECO_DENSITY_LIMIT ?= 0.25
 # routed cones read 114 ps worse than their estimates at the flow's 40 ps
 # margin (eco11-1), because their new wires detour round held ones.
 ECO_CONE_SETUP_MARGIN ?= 160
+
+# A cone input whose 1.0 driver is more than ECO_INPUT_BUFFER_DISTANCE um
+# from its new loads gets a buffer, at most ECO_INPUT_BUFFER_STEP um from the
+# driver. Two 1.0 registers of drive 1 reached cone gates 90 um away at 338
+# and 342 ps at SS after routing, against 320 ps (signoff-5).
+ECO_INPUT_BUFFER          ?= BUFx4_ASAP7_75t_R
+ECO_INPUT_BUFFER_DISTANCE ?= 40
+ECO_INPUT_BUFFER_STEP     ?= 20
 ECO_LEFS        = $(FLOW_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(FLOW_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                   $(FLOW_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -126,7 +134,7 @@ eco-cone: eco-synth final
 			--registers $(ECO_REGISTERS) --lef $(ECO_LEFS) > $(ECO_RESULTS)/cone.txt && \
 		python3 eco/routing_density.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/density.txt && \
 		$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_cone.tcl) RUN_LOG_NAME_STEM=5_6_eco_cone \
-			ECO_CONE_SETUP_MARGIN=$(ECO_CONE_SETUP_MARGIN) SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) ECO_START=$(ECO_START) ECO_CONE=$(ECO_RESULTS)/cone.json ECO_PREFIX=$(ECO_PREFIX) \
+			ECO_CONE_SETUP_MARGIN=$(ECO_CONE_SETUP_MARGIN) ECO_INPUT_BUFFER=$(ECO_INPUT_BUFFER) ECO_INPUT_BUFFER_DISTANCE=$(ECO_INPUT_BUFFER_DISTANCE) ECO_INPUT_BUFFER_STEP=$(ECO_INPUT_BUFFER_STEP) SF_DONT_USE=$(abspath $(FLOW_DONT_USE)) ECO_START=$(ECO_START) ECO_CONE=$(ECO_RESULTS)/cone.json ECO_PREFIX=$(ECO_PREFIX) \
 			ECO_PLACE_MARGIN=$(ECO_PLACE_MARGIN) ECO_DENSITY=$(ECO_RESULTS)/density.txt \
 			ECO_DENSITY_LIMIT=$(ECO_DENSITY_LIMIT) ECO_PATCHED_ODB=$(ECO_RESULTS)/5_6_eco_cone.odb \
 			ECO_CHANGED_NETS=$(ECO_RESULTS)/5_6_changed_nets.txt \
@@ -136,7 +144,7 @@ eco-cone: eco-synth final
 # Each round is a session of its own; a round that finds corners of changed
 # nets too close to other metal closes them for the next, and the last round
 # splices the wires in. The stage fails if no round ends clean.
-ECO_ROUTE_ROUNDS ?= 4
+ECO_ROUTE_ROUNDS ?= 6
 ECO_ROUTE_WORK   := $(abspath $(ECO_DIR)/route)
 
 eco-route: eco-cone

@@ -246,6 +246,69 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# A cone input whose 1.0 driver lies far from the new loads gets a buffer of
+# its own, which takes the new loads. The 1.0 drivers are held, and those of
+# drive 1 reached cone gates 90 um away at up to 342 ps at SS after routing
+# (signoff-5), against 320 ps, while repair_design cannot buffer such a net
+# in front of its held 1.0 loads (RSZ-3006). The buffer goes from the driver
+# towards the loads by at most ECO_INPUT_BUFFER_STEP.
+set units [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $::env(ECO_INPUT_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 970 "No master $::env(ECO_INPUT_BUFFER)."
+}
+set buffer_reach [expr {$::env(ECO_INPUT_BUFFER_DISTANCE) * $units}]
+set buffer_step  [expr {$::env(ECO_INPUT_BUFFER_STEP) * $units}]
+set input_buffers 0
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [string match "${prefix}*" $name]} {
+    continue
+  }
+  set driver NULL
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match "${prefix}*" [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![llength $new_loads]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $new_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set load_x [expr {$sum_x / [llength $new_loads]}]
+  set load_y [expr {$sum_y / [llength $new_loads]}]
+  lassign [[$driver getInst] getLocation] drive_x drive_y
+  set distance [expr {hypot($load_x - $drive_x, $load_y - $drive_y)}]
+  if {$distance <= $buffer_reach} {
+    continue
+  }
+  set fraction [expr {min(1.0, double($buffer_step) / $distance)}]
+  incr input_buffers
+  set buffer [odb::dbInst_create $block $buffer_master ${prefix}input_buffer_$input_buffers]
+  set output [odb::dbNet_create $block ${prefix}input_buffer_net_$input_buffers]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($drive_x + $fraction * ($load_x - $drive_x))}] \
+    [expr {int($drive_y + $fraction * ($load_y - $drive_y))}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set changed_nets [$output getName] 1
+}
+utl::info FLW 971 "$input_buffers cone inputs buffered, their drivers more than $::env(ECO_INPUT_BUFFER_DISTANCE) um from their new loads."
+
 # Fill and decap cells within the margin of a new cell give way, and those
 # that no new cell overlaps afterwards are put back under their names. The
 # margin is looked up on a grid of one micron.
@@ -335,7 +398,7 @@ log_cmd detailed_placement -max_displacement [expr {2 * $::env(ECO_PLACE_MARGIN)
 # (SS setup -468 ps on the routed wires with the synthesized sizes). Only new
 # cells and changed nets may change, so every other cell and net is held, and
 # the cones are repaired for slew and setup on placement estimates with the
-# flow's margins. Hold is left to the extracted figures after the route: the
+# flow's slew margin and a setup margin of their own (eco.mk). Hold is left to the extracted figures after the route: the
 # estimates read thousands of 1.0 endpoints as hold misses that the
 # extraction of 1.0 does not, and the cones have no hold miss before routing.
 set dont_use_file [open $::env(SF_DONT_USE) r]

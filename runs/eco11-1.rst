@@ -123,3 +123,66 @@ Hold, func, SS / TT / FF            +8.2 / +8.7 / +3.2 ps
 
 Not run on this database: shift-mode timing, the final stage, the GDS and
 sign-off.
+
+Third run (eco11-3)
+===================
+
+Commit f75b0fb, ``make -o final eco-route`` and then ``make -o final
+signoff-eco`` in the session's checkout, with the 1.0 stages kept by their
+stamps and 8 threads.
+
+The cone step of eco11-2 ended in a heap corruption because the dead-gate
+queue held net handles: a net queued twice (two inputs of removed gates, or
+one old D net of two registers) was used after its destruction. The queue
+now holds names and looks each up again. Run under gdb before the fix, the
+step aborted in a Tcl list operation right after the gate removal
+("malloc_consolidate(): unaligned fastbin chunk detected"); after it, the
+step ran to its end with the figures of eco11-2 (328 cells, 163 gates
+removed, 435 nets) and the same removed-cell list.
+
+Corner spacing at held wires
+----------------------------
+
+``drt::check_drc`` on the spliced database of eco11-2, over x 60 to 290 um
+and y 160 to 205 um with the guides removed (33.7 GB), read 75 M2 and M3
+corner-spacing markers between a changed and a held net, 2 on M5, and 1
+between two changed nets. The same check on the scratch database, where
+the held nets are special, read none of the 75: the detailed router does not
+check corner spacing against special wires. Three ways of keeping it were
+tried, as given in the following table.
+
+==================================  =========================================  ==================
+Attempt                             Result                                     Outcome
+==================================  =========================================  ==================
+Held nets left as regular nets      the router took up the held wires: 1,289   stopped at 30% of
+with their wires and no guides      violations at 20% of its first iteration,  the first
+                                    31 GB                                      iteration
+Own corner check after the route,   the second route gave the same 75 corners  stopped after the
+obstructions over each gap, and a   at the same places: the router reads the   second round
+second route in the same session    design once a session
+The same, each round a session      77, 12, 2 and 0 corners in rounds 1 to 4   0 corners, 0
+of its own (the stage now)          (91 obstructions); 0 markers in each       markers, spliced
+==================================  =========================================  ==================
+
+The route step's own check (``corner_violations`` in ``route_changed.tcl``)
+found 75 of the 75 M2 and M3 markers of ``drt::check_drc`` on eco11-2 and
+both M5 ones, each at the same pair of nets. It did not find the marker
+between the two changed nets, whose corners are 18 nm and 14 nm apart
+(22.8 nm across, over the 20 nm rule); two pairs of 1.0 nets read the same
+way there, and the cause of that measure was not read. In round 2 most
+corners were gone, and some nets met the same held line end from its other
+side. The run needed all four rounds that the stage allows.
+
+==================================  ==================
+Item                                eco11-3
+==================================  ==================
+Cells added (cones, repair)         328 (270, 58)
+Gates removed                       163
+Nets routed                         435 in each of 4 rounds, 12.1 min for the last
+Corners (rounds 1 to 4)             77, 12, 2, 0
+Markers                             0
+Other nets changed                  0
+Setup, func, SS / TT / FF           +17.9 / +212.4 / +299.5 ps
+Hold, func, SS / TT / FF            +8.2 / +8.7 / +3.2 ps
+Worst ECO endpoint, SS setup        ``log_overflow`` +50.6 ps
+==================================  ==================

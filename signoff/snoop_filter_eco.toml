@@ -123,9 +123,10 @@ reason = "gates of the 1.0 next-state cones of log_overflow, log_code, log_way, 
 # ECO goals
 # ----------------------------------------------------------------------------
 
-# The copied cones are 270 cells (cone.py on the 1.1 netlist). Slew, setup
-# or hold repair on the changed nets may add up to one buffer for each copied
-# cell, so the ECO adds at most 2 x 270 cells.
+# The copied cones are 270 cells (cone.py on the 1.1 netlist). The buffers of
+# far cone inputs and the slew, setup or hold repair on the changed nets may
+# add up to one cell for each copied cell, so the ECO adds at most 2 x 270
+# cells.
 [[goal]]
 figure = "cells_added"
 max    = 540
@@ -134,10 +135,11 @@ max    = 540
 figure = "cells_moved"
 max    = 0
 
-# The nets whose pins changed are the 270 nets of the copied cones, the 58
-# nets of their repair buffers, the 107 nets of 1.0 that gain or lose pins,
-# all of which are routed, and the 164 nets of 1.0 that go with the removed
-# gates. signoff counts all of them as rerouted, and no other net may change.
+# The nets whose pins changed are the 340 new nets (the cones' 270, the 24
+# nets of the input buffers and the 46 of the cones' repair) and the 107 nets
+# of 1.0 that gain or lose pins, which the route step lists and routes (447),
+# and the 163 nets of 1.0 removed with the gates. signoff counts all of them
+# as rerouted (run eco11-4), and no other net may change.
 [[goal]]
 figure = "nets_rerouted"
-max    = 599
+max    = 610
