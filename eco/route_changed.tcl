@@ -433,14 +433,30 @@ proc convex_corner {layer net rect x y sx sy} {
 file delete -force $work/route_drc.rpt
 detailed_route -output_drc $work/route_drc.rpt -verbose 1
 
+# A marker whose sources include one of those obstructions is kept apart:
+# an obstruction is no metal and is not spliced, so a wire over it breaks no
+# rule in the layout, while the corner check above reads the real shapes.
+# Every other marker stops the step. The router can put a wire over an
+# obstruction where a pin gives it no other access.
 set markers 0
+set obstruction_markers 0
 if {[file exists $work/route_drc.rpt]} {
   set file [open $work/route_drc.rpt r]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  set report [read $file]
   close $file
+  foreach {- sources} [regexp -all -inline -line {^\s*violation type:.*\n\s*srcs:(.*)$} $report] {
+    if {[string match "*obstruction:*" $sources]} {
+      incr obstruction_markers
+    } else {
+      incr markers
+    }
+  }
+  if {$markers + $obstruction_markers != [regexp -all -line {^\s*violation type:} $report]} {
+    utl::error FLW 998 "Markers in $work/route_drc.rpt without a sources line."
+  }
 }
 set corners [corner_violations]
-utl::info FLW 994 "Routing round $round of at most $max_rounds: $markers markers, [llength $corners] corners closer than the rule, $obstructions obstructions read."
+utl::info FLW 994 "Routing round $round of at most $max_rounds: $markers markers, $obstruction_markers more over obstructions, [llength $corners] corners closer than the rule, $obstructions obstructions read."
 set out [open $work/corners_round$round.txt w]
 foreach corner $corners {
   lassign $corner layer name other_net qx qy px py

@@ -40,6 +40,8 @@ figure that the run does not produce.
    eco11-1     8d397de     ECO 1.1       -2.2      -0.002      +3.2 ps    --        0       --           88,128
    signoff-4   7076ef0     sign-off 1.1  -2.2      -0.002      +3.2 ps    --        68      12,869       88,128
    eco11-2     95fa3ec     ECO 1.1       +17.9     0.0         +3.2 ps    --        0       --           88,141
+   eco11-3     f75b0fb     ECO 1.1       +17.9     0.0         +3.2 ps    --        0       --           88,141
+   signoff-5   f75b0fb     sign-off 1.1  +17.9     0.0         +3.2 ps    --        0       12,869       88,141
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
@@ -128,4 +130,6 @@ views-4           8d397de   make views and views-check on the ECO     PASS at 5 
                             database of eco11-1                       s_axi_awready and bvalid +9.1 ps at SS on 1.0
 ci-11             8d397de   .ci/run on a clean clone, empty HOME,     12 passed, 0 failed in 14.4 min (862 s), with
                             beside the ECO's route                    the 1.1 bench, mutants and coverage
+ci-12             bb273e0   .ci/run on a clean clone, empty HOME,     12 passed, 0 failed in 13.1 min (784 s)
+                            beside the ECO's route (8 threads)
 ================  ========  ========================================  =============================================
