@@ -440,13 +440,16 @@ detailed_route -output_drc $work/route_drc.rpt -verbose 1
 # obstruction where a pin gives it no other access.
 set markers 0
 set obstruction_markers 0
+set crossed {}
 if {[file exists $work/route_drc.rpt]} {
   set file [open $work/route_drc.rpt r]
   set report [read $file]
   close $file
-  foreach {- sources} [regexp -all -inline -line {^\s*violation type:.*\n\s*srcs:(.*)$} $report] {
+  foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {^\s*violation type:.*\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$} $report] {
     if {[string match "*obstruction:*" $sources]} {
       incr obstruction_markers
+      lappend crossed [list $layer {*}[lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $units)}}]]
     } else {
       incr markers
     }
@@ -465,8 +468,47 @@ foreach corner $corners {
 }
 close $out
 
+# An obstruction that a wire had to cross, at a pin with no other access,
+# is dropped for the rounds after and not made again.
+proc touches {a b} {
+  lassign $a layer ax1 ay1 ax2 ay2
+  lassign $b other bx1 by1 bx2 by2
+  expr {$layer eq $other && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+set dropped_file $work/dropped_obstructions.txt
+set dropped {}
+if {[file exists $dropped_file]} {
+  set file [open $dropped_file r]
+  set dropped [lsearch -all -inline -not [split [read $file] "\n"] {}]
+  close $file
+}
+
 if {[llength $corners] && $markers == 0 && $round < $max_rounds} {
-  set out [open $obstruction_file a]
+  set kept {}
+  if {$round > 1} {
+    set file [open $obstruction_file r]
+    foreach line [lsearch -all -inline -not [split [read $file] "\n"] {}] {
+      set hit 0
+      foreach box $crossed {
+        if {[touches $line $box]} {
+          set hit 1
+        }
+      }
+      if {$hit} {
+        lappend dropped $line
+      } else {
+        lappend kept $line
+      }
+    }
+    close $file
+  }
+  set out [open $dropped_file w]
+  puts -nonewline $out [join [lmap line $dropped {string cat $line "\n"}] ""]
+  close $out
+  set out [open $obstruction_file w]
+  foreach line $kept {
+    puts $out $line
+  }
   foreach corner $corners {
     lassign $corner layer name other_net qx qy px py
     set x1 [expr {min($qx, $px)}]
@@ -481,9 +523,12 @@ if {[llength $corners] && $markers == 0 && $round < $max_rounds} {
       incr y1 -1
       incr y2
     }
-    puts $out "$layer $x1 $y1 $x2 $y2"
+    if {[lsearch -exact $dropped "$layer $x1 $y1 $x2 $y2"] < 0} {
+      puts $out "$layer $x1 $y1 $x2 $y2"
+    }
   }
   close $out
+  utl::info FLW 999 "[llength $dropped] obstructions dropped where a wire had to cross them."
   set out [open $work/round_state w]
   puts $out again
   close $out
