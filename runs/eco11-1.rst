@@ -186,3 +186,43 @@ Setup, func, SS / TT / FF           +17.9 / +212.4 / +299.5 ps
 Hold, func, SS / TT / FF            +8.2 / +8.7 / +3.2 ps
 Worst ECO endpoint, SS setup        ``log_overflow`` +50.6 ps
 ==================================  ==================
+
+Buffered cone inputs (eco11-4)
+==============================
+
+Commits bb273e0 and d0326bb, ``make -o final eco-func`` at 8 threads. After
+signoff-5, each cone input whose 1.0 driver lies more than 40 um from its
+new loads gets a buffer (``BUFx4_ASAP7_75t_R``) that takes those loads, at
+most 20 um from the driver. A slew margin of 50% in the cones' repair was
+tried first and stopped at once: ``repair_design`` would not buffer a net in
+front of its held 1.0 loads (RSZ-3006, at ``u_regs.error_valid[3]``'s SI
+pin).
+
+==================================  ==================
+Item                                eco11-4
+==================================  ==================
+Cone inputs buffered                24
+Cells added (cones, input           340 (270, 24, 46)
+buffers, repair)
+Gates removed                       163
+Nets to route                       447
+==================================  ==================
+
+The route's rounds are given in the following table.
+
+=========  ======================================================  ==========================================
+Commit     Rounds                                                  Outcome
+=========  ======================================================  ==========================================
+bb273e0    57 corners, then 9 corners and 1 marker: a short        stopped in round 2: any marker stopped the
+           between an obstruction and ``eco11__048736_`` on M2     step
+           at x 194.39 um, y 193.70 um
+d0326bb    as above, the obstruction marker counted apart; round   stopped in round 3 on the short, between
+           3: 3 corners and 1 short between ``eco11__048736_``     the same pin's net and a held wire
+           and the held net ``net12211`` on M2 at x 194.41 um
+=========  ======================================================  ==========================================
+
+The obstruction of round 1 at that place lay on the only access to a pin of
+``eco11__048736_``'s cell, so the router crossed it in round 2 and shorted
+to the held wire beside it in round 3. Since commit f343499 an obstruction
+that a wire had to cross is dropped for the later rounds and is not made
+again (run eco11-5).

@@ -10,11 +10,12 @@ design is described in the specification (`doc/spec.rst`) and its ports and
 registers in the interface (`doc/interface.rst`).
 
 Release 1.1 (error-log ranking) is built as a functional ECO on 1.0's
-final database and is not yet signed off: its sign-off run (signoff-4)
-failed setup at SS by 2.2 ps, equivalence at `log_overflow`, the well checks
-at the removed gates' sites and corner spacing at the new wires. Each stands
-in `signoff/pending`, and the first two causes are fixed in the scripts but
-not yet signed off (section Release 1.1).
+final database and is not yet signed off. Its last sign-off run
+(signoff-5, database of run eco11-3, commit f75b0fb) passed setup, the well
+checks, the RTL check, routing, DRC and the frozen check, and failed on 4
+pins over the slew limit at SS and 50 undecided registers in the
+equivalence check. Both stand in `signoff/pending`; the slew fix is in the
+scripts and not yet signed off (section Release 1.1).
 
 The block is signed off and released as 1.0 (commit 773ab80, run
 release-1.0). `make signoff` from a clean clone of commit 0fbc533 gave SIGNOFF
@@ -105,18 +106,20 @@ unchanged, so `make` still rebuilds and signs off 1.0.
   `files.synth`.
 - `make eco-func` copies the next-state cones of the 17 changed log
   registers (270 cells) into 1.0's `6_final.odb` under the prefix `eco11_`,
-  removes the 163 gates of 1.0 left without loads and fills their sites, repairs the new cones on
-  placement estimates with every 1.0 cell and net held, routes only the
-  changed nets around held wires, and runs the flow's final stage and GDS
-  merge in the variant folder `eco11` (specification, section Functional ECO
-  of revision 1.1; run eco11-1).
+  removes the 163 gates of 1.0 left without loads and fills their sites,
+  buffers cone inputs whose 1.0 drivers lie more than 40 um away, repairs
+  the new cones on placement estimates with every 1.0 cell and net held,
+  routes only the changed nets around held wires in rounds that keep corner
+  spacing to them, and runs the flow's final stage and GDS merge in the
+  variant folder `eco11` (specification, section Functional ECO of revision
+  1.1; runs eco11-1 to eco11-5).
 - `signoff/snoop_filter_eco.toml` includes the same locked limits, names the
   patched RTL, bench and netlist, and adds `[frozen]` from 1.0's
   `6_final.odb` (ports, clock tree, placement, pins, pin order and outline),
   with the removed gates listed in `signoff/snoop_filter_eco_removed.toml`,
   which make writes again and sign-off compares. Its goals: cells moved 0,
   cells added at most 540 (twice the copied cones), nets rerouted at most
-  the 599 changed nets.
+  the 610 changed nets (447 routed, 163 removed with the gates).
 - The bench of 1.1 passes all 12 runs on the patched copy, with 30 of 30 and
   20 of 20 mutants and 99.05% of lines covered; its errors and races runs
   fail on 1.0's RTL. The 1.0 bench still passes on 1.0's RTL. CI runs both.
@@ -126,45 +129,38 @@ unchanged, so `make` still rebuilds and signs off 1.0.
 The picture shows the ECO database of run signoff-4 by unit, with its 315
 new cells drawn a micron larger in red: they lie along the north strip
 between the banks' error registers and the log registers beside the west
-edge, where 1.0's cone gates lay.
+edge, where 1.0's cone gates lay. It has not been drawn again for the later
+databases.
 
-Sign-off of the ECO (run signoff-4, `make signoff-eco SIGNOFF_ARGS=--record`
-in the session's checkout on the database of commit 8d397de, with the 1.0
-stages of signoff-3 kept by their stamps) did not pass. The frozen check
-passed every item: ports, clock tree, placement, pins, pin order and outline
-unchanged, 0 cells moved, 315 added and the 147 listed gates removed. Bench,
-mutants, coverage, gate-level simulation, structure, crossings, grid, IR
-drop, electrical, clocks, constraints and exceptions passed, and every own
-script passed on the ECO's netlists and databases (SLVT 8.02% of 78,448
-cells, 16 of 16 chains shifted, no unknown output after reset, the
-placed-design check). What failed, and the fix, is given below; each stands
-in `signoff/pending`.
+Sign-off of the ECO has run twice; each miss and its fix stand in the runs
+signoff-4 and signoff-5, and what is open in `signoff/pending`.
 
-| Item | Figure (signoff-4) | Cause | Fix |
+| Item | signoff-4 (eco11-1, 8d397de) | signoff-5 (eco11-3, f75b0fb) | Fix |
 |---|---|---|---|
-| Setup, func, SS | -2.2 ps at `u_regs.log_way[2]`, next +39.6 ps | new wires detour round held ones, about 114 ps worse than the repair's estimates | flavour-swap stage on the routed ECO, not written yet |
-| Equivalence and RTL check | `u_regs.log_overflow` differs; 40 `u_rsp_queue` entry bits 76 and 77 unmatched in the RTL check | `log_overflow` takes the multiple-error flag of the ranked bank, which differs from 1.0's when the only reporting bank sends an unranked code, so its cone was not copied; the unmatched bits were not read | `log_overflow` added to the copied registers (committed, see below) |
-| LVS wells, DRC FIN.W.2 and WELL.W.1 | 3 n-wells without a tap, 22 well-width markers at x 227 to 236 um | sites of removed gates were left empty, so the rows broke | the removed gates' sites are filled again (committed, see below) |
-| Routing corner spacing, DRC M2.S.6 and M3.S.6 | 4 and 68 corner-spacing violations in the routing check, 3 and 41 deck markers, at the new wires | the scratch router keeps no corner spacing to the held wires, which it sees as special shapes | open |
+| Setup, func, SS | -2.2 ps at `u_regs.log_way[2]` | +17.9 ps (worst ECO endpoint `log_overflow` +50.6 ps in the flow's timing) | setup margin of the cones' repair; closed |
+| Equivalence | `u_regs.log_overflow` differs | 50 of 17,916 registers undecided (`u_bank_1.v_sharers` among them) | `log_overflow` copied; the undecided registers are open, cause not read |
+| RTL check | `log_overflow` differs, 40 `u_rsp_queue` bits unmatched | every register and macro input equal | closed |
+| LVS wells, DRC FIN.W.2 and WELL.W.1 | 3 n-wells without a tap, 22 markers | none | removed gates' sites filled again; closed |
+| Routing corner spacing, DRC M2.S.6 and M3.S.6 | 72 violations, 44 deck markers | none | corner rounds in the route step; closed |
+| Slew at SS, both modes | none over | 4 pins over 320 ps, worst 342.5 ps at a cone gate 90 um from a held 1.0 register of drive 1 | far cone inputs buffered (eco11-4); not yet signed off |
 
-After signoff-4, `log_overflow` was added to the copied registers and the
-removed gates' sites are filled again. Those two changes are committed with
-their cone step's figures (270 cells copied and 58 repair buffers, 163 gates
-removed, 435 nets to route), from which the removed-cell list and the goals
-in `signoff/` were written again. That cone step wrote its lists and a
-database that reads back whole (277,696 instances), and openroad then hit a
-heap corruption on exit ("corrupted double-linked list", signal 6) and hung
-until it was ended by hand, so the step never finished; the same fault
-followed a failed placement earlier in the session, and its cause was not
-read. Its route and func
-timing were then run by hand on that database (run eco11-2): 435 nets
-routed with 0 markers and no other net changed, setup +17.9, +212.4 and
-+299.5 ps and hold +8.2, +8.7 and +3.2 ps at SS, TT and FF. Shift mode, the
-final stage and sign-off were not run on it, so signoff-4's figures are
-those of the previous database. The from-empty
-release run of both configurations, which the issue plans at about five and
-a half hours, was not started. Release 1.1 is therefore not released.
+The frozen check passed every item in both runs (signoff-5: 328 cells
+added, the 163 listed gates removed, 0 moved, 0 resized, 598 nets
+rerouted), every goal passed, and every own script passed on the ECO's
+netlists and databases: approved cells and SLVT share, the placed-design
+check, the scan shift through 16 of 16 chains, the four-state check.
 
+The held-wire route now checks every round for corners of new metal too
+close to held wires and closes them with obstructions for the next round,
+since the detailed router keeps no corner spacing to special wires: on
+eco11-3's cones, 77, 12, 2 and 0 corners in four rounds (run eco11-3). The
+fix for the slew misses gives the 24 cone inputs whose drivers lie more than
+40 um away a buffer of their own (run eco11-4). Its route stopped twice at
+one M2 pin where a round's obstruction lay on the only access, and the step
+now drops such obstructions (commit f343499, run eco11-5).
+
+The from-empty release run of both configurations was not started, so
+release 1.1 is not released.
 
 ## Status
 
@@ -210,14 +206,15 @@ Closed:
     footprint and wire (eco-4: one flop to LVT, -4.0 ps to +18.4 ps at SS).
 - Release 1.1 ECO stage and configuration (section Release 1.1): bench,
   mutants and coverage of the patched copies pass (eco-bench-1), the held-wire
-  route reaches 0 markers with no other net changed (eco11-1), the frozen
-  check and goals pass, and the views pass their check (views-4); sign-off
-  failed (signoff-4).
+  route reaches 0 markers and no corner too close with no other net changed
+  (eco11-3), the frozen check and goals pass, and the views pass their check
+  (views-4, on eco11-1's database); sign-off failed (signoff-4, signoff-5).
 - CI in two lanes at pinned thread counts, within its 20-minute aim (ci-8:
   12.6 min on a clean clone of 7b5641d, the machine otherwise idle; ci-9:
   11.6 min on a clean clone of 44b1b5f, beside three views sessions;
   ci-10: 12.1 min on a clean clone of 40270a6; ci-11: 14.4 min with the 1.1
-  steps, 12 of 12, on a clean clone of 8d397de).
+  steps, 12 of 12, on a clean clone of 8d397de; ci-12: 13.1 min, 12 of 12,
+  on a clean clone of bb273e0).
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
   arc of the timing graph, output tables filled at loads outside the block
@@ -230,7 +227,13 @@ of the table in section Release 1.1; nothing of 1.0):
 - Release 1.1 is not signed off, and its from-empty release run was not
   started. The held-wire route holds the clock nets' non-default rule only as
   the LEF's spacing, so new wires may lie nearer a clock wire than its
-  double spacing, and it keeps no corner spacing to held wires (signoff-4).
+  double spacing. Its own corner check measures rectangle corners by their
+  distance across; it missed one marker of `drt::check_drc` between two new
+  nets whose corners lie 18 nm and 14 nm apart (eco11-3), and needed all
+  four of eco11-3's rounds.
+- The equivalence check of the ECO left 50 registers of bank 1's sharer
+  vectors undecided (signoff-5), logic that the ECO does not touch; the
+  cause was not read.
 - The 1.1 ECO's port arcs differ from 1.0's: `s_axi_awready` and
   `s_axi_bvalid` clock-to-output +9.1 ps at SS, the input arcs up to 3.0 ps
   (`doc/integration.rst`, section Release 1.1).
