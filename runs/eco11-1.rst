@@ -226,3 +226,28 @@ The obstruction of round 1 at that place lay on the only access to a pin of
 to the held wire beside it in round 3. Since commit f343499 an obstruction
 that a wire had to cross is dropped for the later rounds and is not made
 again (run eco11-5).
+
+Dropped obstructions (eco11-5)
+==============================
+
+Commit f343499, ``make -o final eco-func`` at 8 threads, on the cone
+database of eco11-4. The route's rounds are given in the following table.
+
+=======  =======  =============================  ===========  ==========================
+Round    Markers  Markers over obstructions      Corners      Obstructions dropped
+=======  =======  =============================  ===========  ==========================
+1        0        0                              57           0
+2        0        1                              9            1 (M2, x 194.39 um)
+3        0        0                              3            1
+4        0        0                              2            1
+=======  =======  =============================  ===========  ==========================
+
+The run was ended by hand in round 5, at the session's landing time, so the
+timing, final stage and sign-off did not run on it. In rounds 3 and 4 the
+M2 corner at the dropped obstruction came back between
+``eco11__048689_`` and the held net ``net12707`` (3 nm and 18 nm apart),
+where the new wire reaches its cell's pin beside the held wire's end; an
+obstruction there is crossed, and without it the corner stays. The step
+cannot close that corner by routing alone. The next fix is in placement:
+the new cell there must take a site whose pin is not beside a held M2 line
+end, which the cone step does not yet check.

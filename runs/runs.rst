@@ -42,6 +42,8 @@ figure that the run does not produce.
    eco11-2     95fa3ec     ECO 1.1       +17.9     0.0         +3.2 ps    --        0       --           88,141
    eco11-3     f75b0fb     ECO 1.1       +17.9     0.0         +3.2 ps    --        0       --           88,141
    signoff-5   f75b0fb     sign-off 1.1  +17.9     0.0         +3.2 ps    --        0       12,869       88,141
+   eco11-4     d0326bb     ECO 1.1       --        --          --         --        1       --           stopped
+   eco11-5     f343499     ECO 1.1       --        --          --         --        0       --           stopped
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.

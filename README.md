@@ -157,7 +157,12 @@ eco11-3's cones, 77, 12, 2 and 0 corners in four rounds (run eco11-3). The
 fix for the slew misses gives the 24 cone inputs whose drivers lie more than
 40 um away a buffer of their own (run eco11-4). Its route stopped twice at
 one M2 pin where a round's obstruction lay on the only access, and the step
-now drops such obstructions (commit f343499, run eco11-5).
+now drops such obstructions (commit f343499). In run eco11-5 the rounds went
+57, 9, 3 and 2 corners with 0 markers, and the corner at that pin came back
+once its obstruction was dropped: the new cell there sits where its pin can
+only be reached beside a held M2 line end, so the fix belongs in the cone
+step's placement, not yet written. The run was ended in round 5, and
+`make eco-func` does not yet complete on the committed scripts.
 
 The from-empty release run of both configurations was not started, so
 release 1.1 is not released.
@@ -230,7 +235,9 @@ of the table in section Release 1.1; nothing of 1.0):
   double spacing. Its own corner check measures rectangle corners by their
   distance across; it missed one marker of `drt::check_drc` between two new
   nets whose corners lie 18 nm and 14 nm apart (eco11-3), and needed all
-  four of eco11-3's rounds.
+  four of eco11-3's rounds. With the cone inputs buffered, one M2 corner at
+  a new cell's pin cannot be closed by routing (eco11-5), so `make eco-func`
+  and the ECO half of `make signoff` stop in the route step.
 - The equivalence check of the ECO left 50 registers of bank 1's sharer
   vectors undecided (signoff-5), logic that the ECO does not touch; the
   cause was not read.
