@@ -134,4 +134,6 @@ ci-11             8d397de   .ci/run on a clean clone, empty HOME,     12 passed,
                             beside the ECO's route                    the 1.1 bench, mutants and coverage
 ci-12             bb273e0   .ci/run on a clean clone, empty HOME,     12 passed, 0 failed in 13.1 min (784 s)
                             beside the ECO's route (8 threads)
+ci-13             5d2948d   .ci/run on a clean clone, empty HOME,     12 passed, 0 failed in 11.1 min (667 s)
+                            machine otherwise idle
 ================  ========  ========================================  =============================================

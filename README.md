@@ -219,7 +219,8 @@ Closed:
   11.6 min on a clean clone of 44b1b5f, beside three views sessions;
   ci-10: 12.1 min on a clean clone of 40270a6; ci-11: 14.4 min with the 1.1
   steps, 12 of 12, on a clean clone of 8d397de; ci-12: 13.1 min, 12 of 12,
-  on a clean clone of bb273e0).
+  on a clean clone of bb273e0; ci-13: 11.1 min, 12 of 12, on a clean clone
+  of 5d2948d).
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
   arc of the timing graph, output tables filled at loads outside the block
