@@ -112,7 +112,13 @@ module sf_bank #(
 
   wire head_opcode_legal = (head_opcode >= 6'h01) & (head_opcode <= 6'h04);
   wire head_error        = ~head_opcode_legal | (head_region == 3'b111);
-  wire head_lookup       = state_in_service & ~head_error;
+
+  // Issue follows the enable at the edge at which a CTRL write acts, not
+  // the state, which follows it one edge later. An enabled bank that is not
+  // yet in service holds its queue until the sweep is done.
+  wire bank_serving      = enable & state_in_service;
+  wire bank_waiting      = enable & ~state_in_service;
+  wire head_lookup       = bank_serving & ~head_error;
 
   // Same-set hold covers the three lookups after the one that writes in
   // this cycle, and that one blocks the port anyway.
@@ -122,7 +128,7 @@ module sf_bank #(
   wire v_same_set = v_lookup & (v_request[9:2] == head_set);
   wire set_busy   = r_same_set | t_same_set | v_same_set;
 
-  assign issue = head_valid & ~state_sweeping & ~(head_lookup & (port_busy | set_busy));
+  assign issue = head_valid & ~bank_waiting & ~(head_lookup & (port_busy | set_busy));
 
   wire read_issue = issue & head_lookup;
 
