@@ -139,7 +139,7 @@ Ports                                  Edge    Layer  Pins   Span (um)
 ``s_axi_*``                            West    M4     106    y = 218.1 to 157.6
 ``scan_en``                            West    M4     1      y = 157.0
 ``scan_in[15]``, ``scan_out[15]``      West    M4     2      y = 150.4, 145.8
-``scan_in[n]``, ``scan_out[n]``,       West    M4     32     y = 141.1 to 6.1, pitch
+``scan_in[n]``, ``scan_out[n]``,       West    M4     30     y = 141.1 to 6.1, pitch
 n = 0 to 14                                                  4.656, ``scan_in`` first
 =====================================  ======  =====  =====  ========================
 

@@ -102,8 +102,8 @@ Bits     Field     Description
 =======  ========  ==========================================================
 
 The opcodes are listed below. An opcode outside this table, or an agent number
-of 56 or more, is answered with status ERROR. Such a request makes no lookup,
-sends no snoop and changes no state.
+of 56 or more, is answered with status ERROR, whatever the state of its bank.
+Such a request makes no lookup, sends no snoop and changes no state.
 
 ======  ===========  ========================================================
 Code    Opcode       Use
@@ -139,10 +139,13 @@ Bits     Field                   Description
 26:24    status                  0 HIT, 1 MISS_ALLOC, 2 MISS_NOALLOC,
                                  3 UNTRACKED, 4 ERROR
 27       snoop_sent              One snoop for this request is sent on the
-                                 snoop channel
+                                 snoop channel, unless a core reset drops it
 28       coarse                  The entry is region-based after this request,
                                  or the snoop mask was built from regions
-29       broadcast               The snoop for this request is a broadcast
+29       broadcast               Set for the broadcast of a disabled bank, of a
+                                 miss in a set with an uncorrectable tag word
+                                 and of a double failure, not for a mask that
+                                 lists every agent for another reason
 30       victim_valid            A valid line was evicted
 70:31    victim_address          Line address of the evicted line
 71       tag_corrected           A single-bit tag error was corrected in the set
@@ -181,8 +184,12 @@ Bits     Field       Description
 98:96    type        One-hot: 3'b001 SnpShared, 3'b010 SnpInvalidate,
                      3'b100 BackInvalidate
 99       coarse      The mask was built from regions of eight agents
-100      broadcast   The mask holds all 56 agents, less the requester
-                     unless the type is BackInvalidate
+100      broadcast   Set for the broadcast of a disabled bank, of a miss
+                     in a set with an uncorrectable tag word and of a
+                     double failure, not for a mask that lists every
+                     agent for another reason. The mask then holds all
+                     56 agents, less the requester unless the type is
+                     BackInvalidate
 112:101  id          ID of the request that caused the snoop
 114:113  bank        Bank of the request
 =======  ==========  ======================================================
@@ -309,15 +316,18 @@ bank is safe at any time. Setting its enable bit starts an initialization sweep
 that writes empty entries to all 256 sets. Requests to a sweeping bank wait in
 its queue and are looked up, in order, once the sweep has ended. The sweep
 starts after the writes already in flight in the bank have landed and lasts at
-least 256 core cycles. Clearing the enable bit disables the bank at once and
-abandons a sweep.
+least 256 core cycles. Its first write is at the second ``core_clk`` edge after
+the edge at which the enabling write acts, or, when a lookup is then still in
+flight, at the edge after that lookup's write. Clearing the enable bit disables
+the bank at once and abandons a sweep.
 
 Counters
 --------
 
 The coarse counter counts fallbacks, for victims as well as for hit ways. The
-broadcast counter counts each snoop sent with its broadcast flag set, whatever
-its cause.
+broadcast counter counts each snoop whose broadcast flag is set, as defined in
+the snoop table. An event is counted at the fifth ``core_clk`` edge after its
+request issues from the bank queue, whether or not its snoop has left.
 
 Flow control and timing
 =======================
@@ -395,13 +405,15 @@ STATUS
 ------
 
 The STATUS fields are given in the following table. A bank with both bits at 0
-is disabled.
+is disabled. A change of bank state shows in reads accepted from the second
+``core_clk`` edge after it.
 
 ======  ===========  ===================================
 Bits    Field        Description
 ======  ===========  ===================================
 3:0     in_service   Bit b set when bank b is in service
-7:4     sweeping     Bit b set while bank b sweeps
+7:4     sweeping     Bit b set from the enable until bank b enters
+                     service
 ======  ===========  ===================================
 
 ERR_LOG
@@ -462,19 +474,23 @@ Register access
 ---------------
 
 A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1 and
-the slave is idle. The slave then raises ``s_axi_awready`` and
-``s_axi_wready`` together. The register write takes effect in one core cycle,
-and ``s_axi_bvalid`` rises after it. A read issued after ``s_axi_bvalid`` has
-risen returns the written value. A read samples the registers at a
-``csr_clk`` edge, so each 32-bit value is consistent.
+the slave is idle. The slave raises ``s_axi_awready`` and ``s_axi_wready``
+together after the first ``csr_clk`` edge that samples both valids at 1 while it
+is idle, so the write is accepted at the next edge. A read is accepted in the
+same way, with ``s_axi_arready`` raised after the first edge that samples
+``s_axi_arvalid`` at 1 while the slave is idle. The register write acts at
+the ``core_clk`` edge after its handshake, and ``s_axi_bvalid`` rises after
+it. A read issued after ``s_axi_bvalid`` has risen returns the written value.
+A read samples the registers at a ``csr_clk`` edge, so each 32-bit value is
+consistent.
 
 The slave handles one transaction at a time. It accepts no transfer while the
 core domain is in reset, and a transfer presented then waits until the core
 reset ends. A write that meets the core reset is answered SLVERR, as under
-Resets. In the core cycle in which a write takes effect, a new error capture
-or counter event wins over a clear by that write. A counter cleared in that cycle then holds the events of
-that cycle, and a cleared log holds the new error with overflow from that
-cycle alone, as under ERR_LOG.
+Resets. At the edge at which a write acts, a new error capture or counter
+event wins over a clear by that write. A counter cleared at that edge then
+holds the events of that cycle, and a cleared log holds the new error with
+overflow from that cycle alone, as under ERR_LOG.
 
 Resets
 ======
@@ -487,8 +503,10 @@ effect of each reset is given in the following table.
 Reset            Cleared                                           Kept
 ===============  ================================================  ==================================
 ``core_rst_n``   Bank enables (all banks disabled), queues,        Memory contents, AXI slave state
-                 requests in flight (dropped without response),
-                 error log, counters, victim pointers
+                 requests in flight and every queued response
+                 and snoop (dropped, as under Home-agent
+                 obligations), error log, counters, victim
+                 pointers
 ``csr_rst_n``    AXI slave (a transfer in progress is abandoned    All core-domain state and
                  without response)                                 registers
 ===============  ================================================  ==================================
@@ -516,12 +534,13 @@ The AXI slave sees the core reset at the first ``csr_clk`` edge that is the
 third or a later edge of the reset, counted as above. That is the third edge
 or the fourth, by the phase of ``csr_clk``. A transfer can still be accepted
 at that edge, and from there the readys are held at 0 until the core domain
-has left reset. No AXI transfer is therefore accepted while the core domain is
+has left reset, and rise at the first ``csr_clk`` edge after it has left
+reset. No AXI transfer is therefore accepted while the core domain is
 in reset. A register write acts at the ``core_clk`` edge after its handshake,
 so a write accepted at the fourth edge meets the reset. It changes no register
 and is answered SLVERR. A write accepted earlier acts and is answered as
-usual, and a read returns the registers as they were at the edge that
-accepted it. A write or read response that is waiting for the master when the
+usual. A read returns the values held just before the ``csr_clk`` edge that
+accepts it. A write or read response that is waiting for the master when the
 core reset starts keeps its value.
 
 After the core reset, ``req_ready`` rises at most three core cycles after
@@ -560,9 +579,10 @@ A bank queue full                 ``req_ready`` falls for all banks until an ent
                                   No request is dropped.
 ``rsp_ready`` or ``snp_ready``    Accepted requests complete into the queues. ``req_ready``
 held at 0                         falls once the queue's free entries are taken.
-CTRL write during traffic         Takes effect in one core cycle. A request issued from its
-                                  bank queue before that cycle sees the old enable, and one
-                                  issued from that cycle on sees the new one.
+CTRL write during traffic         Acts at the ``core_clk`` edge after its handshake. A
+                                  request that issues at the edge at which the write acts
+                                  sees the old enable, and one that issues at a later edge
+                                  sees the new one.
 Log or counter clear with an      The event wins, as under Register access.
 event in the same cycle
 Register read during traffic      Returns the value at one ``csr_clk`` edge. Events after
@@ -574,13 +594,17 @@ Bank enabled                      Lookups in flight finish, then the sweep runs.
 Bank disabled                     Lookups already issued complete and write their rows.
                                   Requests issued later are answered UNTRACKED with a
                                   broadcast snoop.
-Core reset during traffic         Requests without a response are dropped. The first
-                                  request after the reset is answered UNTRACKED.
+Core reset during traffic         The requests inside the block and every queued response
+                                  and snoop are dropped, as under Home-agent obligations.
+                                  The first request after the reset is answered UNTRACKED.
 Core reset during a register      Accepted only before the core domain enters reset. A write
 transfer                          accepted at the last edge is answered SLVERR, as under
                                   Resets. A transfer presented later waits for the release.
-Register reset during a transfer  The transfer is abandoned without response. The core
-                                  registers keep their values.
+Register reset during a transfer  The transfer is abandoned without response. A write
+                                  accepted at the first ``csr_clk`` edge that samples
+                                  ``csr_rst_n`` at 0 acts, one accepted at the second does
+                                  not, and neither is answered. The core registers keep
+                                  their values otherwise.
 AXI write and read together       The write is served first. The read is accepted after the
                                   write response has been transferred.
 Errors in several banks in one    The error of highest rank is captured, and of equal ranks
@@ -617,12 +641,16 @@ therefore keep the following rules.
 #. Agents accept a snoop of any type in any state, and answer without data
    when they hold no copy, because coarse and broadcast masks name agents
    that hold nothing.
-#. A bank may be enabled only when no agent holds a line of that bank and no
-   request to that bank is outstanding. At power-up this holds before the
-   caches are enabled.
-#. A core reset drops the requests inside the block without a response. The
-   home agent must not wait for them and must send them again, and the
-   repeated requests are answered UNTRACKED until software enables the banks.
+#. A bank may be enabled only when no agent holds a line of that bank, and no
+   request to that bank accepted before the edge at which the enabling write
+   acts is still outstanding. At power-up this holds before the caches are
+   enabled.
+#. A core reset drops the requests inside the block and every message still
+   queued. The home agent must not wait for them. It sends again every
+   request that lacks its response, or its snoop when ``snoop_sent`` is 1,
+   treats a BackInvalidate that was not sent as completed, and pairs no
+   message from before the reset with one after it. The repeated requests are
+   answered UNTRACKED until software enables the banks.
 
 Revisions
 =========

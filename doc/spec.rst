@@ -125,7 +125,7 @@ cycle that the ingress delivers.
 
 Requests of a disabled bank and ERROR requests take no SRAM access, so they
 ignore both conditions and issue whenever they reach the head of the queue,
-except during a sweep. Their messages leave the same fixed number of cycles
+except while an enabled bank is not yet in service. Their messages leave the same fixed number of cycles
 after issue as those of a lookup. Issue is in order and the pipeline latency
 is fixed, so the messages of a bank keep request order without the port rule.
 
@@ -143,12 +143,19 @@ A bank is disabled after the core reset and answers its requests UNTRACKED
 without touching its SRAMs. When its enable bit is set, it waits until its
 last lookup in flight has written, then sweeps all 256 sets in 256 cycles,
 writing all-zero rows to the five macros, and enters service. The first sweep
-write comes at the edge after the last lookup write. No request issues during
-the sweep, so requests wait in the queue. The bank enters service at the edge
-of its last sweep write, and the first lookup reads at the next edge, because
-the issue rule uses the bank state held before the edge. Clearing the
-enable bit disables the bank at once and abandons a sweep, while lookups
-already issued complete and write their rows.
+write comes at the second edge after the edge at which the enabling write
+acts, or, when a lookup is then still in flight, at the edge after that
+lookup's write. From the edge at which the write acts until the bank enters
+service no request issues, so requests wait in the queue. The bank enters
+service at the edge of its last sweep write, and the first lookup reads at the
+next edge, because the issue rule uses the bank state held before the edge.
+
+The issue rule reads the enable bit itself beside that state, because the
+state follows the enable one edge later. A request that issues at the edge at
+which a CTRL write acts therefore sees the old enable, and one that issues at
+a later edge sees the new one. Clearing the enable bit disables the bank at
+once and abandons a sweep, while lookups already issued complete and write
+their rows.
 
 Memories
 ========
@@ -258,7 +265,7 @@ The ingress keeps credits for the queues behind it: eight per bank queue and
 credit of each egress queue when it is accepted at E0. It takes the credit of
 its bank one edge later, at E1, once the bank of the registered request is
 known. A bank credit returns when the request issues from the bank queue. A
-snoop credit returns at stage U when the request makes no snoop. Response and
+snoop credit returns at stage W when the request makes no snoop. Response and
 snoop credits otherwise return when the entry leaves at the port. Returns are
 registered for one cycle before they reach the counters, because they cross
 the block.
@@ -391,9 +398,10 @@ its copy different, which would otherwise cause a false write after the reset.
 Requests to a disabled bank get no lookup and an untracked response with a
 broadcast snoop, so disabling a bank is safe at any time. The bank enables
 reset to 0, because after a core reset the block no longer knows what the
-caches hold. Enabling is allowed only when no agent holds a line of the bank
-and no request to it is outstanding. Requests that arrive during the sweep
-wait in the bank queue.
+caches hold. Enabling is allowed only when no agent holds a line of the bank,
+and no request to it accepted before the edge at which the enabling write acts
+is still outstanding. Requests that arrive during the sweep wait in the bank
+queue.
 
 Resets
 ======
@@ -563,10 +571,11 @@ Pins
 The 275 north pins are on M5 at a pitch of 1.536 um (32 tracks), so they span
 422.4 um of the 426 um east of the west channel. The request pins then lie
 over bank 0's column, the response pins over banks 1 and 2, and the snoop pins
-over banks 2 and 3. On the west edge the 106 AXI4-Lite pins and the four
-clock and reset pins are on M4 at a pitch of 0.432 um (nine tracks), so they
-fill 47.5 um beside the north strip. The 33 scan pins are spread along the
-west channel.
+over banks 2 and 3. On the west edge the four clock and reset pins, the 106
+AXI4-Lite pins and ``scan_en`` are packed from the north-west corner on M4 at a
+pitch of 0.576 um (12 tracks), so the 111 pins span 63.4 um, from y = 220.4 to
+157.0 um, and reach below the top of the bank stacks. The 32 scan data pins
+are spread along the west channel below them at a pitch of 4.656 um.
 
 Clock tree
 ==========
@@ -772,7 +781,7 @@ Scan
 
 All flops are ``SDFH`` scan flops, which have a QN output only. There are 16
 chains: chains 0 to 14 hold the core flops and chain 15 the CSR flops, so no
-chain crosses clocks and no lockup latches are needed. With 17,914 flops at
+chain crosses clocks and no lockup latches are needed. With 17,916 flops at
 ``EGRESS_DEPTH`` 10, each core chain holds 1,190 or 1,191 and chain 15 holds
 52, so a load takes 11.9 us at 100 MHz. The chains are stitched by location
 after placement. Each chain ends on the flop of its clock nearest its

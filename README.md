@@ -245,10 +245,7 @@ of the table in section Release 1.1; nothing of 1.0):
 - The 1.1 ECO's port arcs differ from 1.0's: `s_axi_awready` and
   `s_axi_bvalid` clock-to-output +9.1 ps at SS, the input arcs up to 3.0 ps
   (`doc/integration.rst`, section Release 1.1).
-- The interface does not state in which core cycle a register write acts
-  relative to its handshake, so the 1.1 bench checks the clear race by the
-  order of its outcomes over 21 offsets, and no test logs an error in the
-  cycle in which a core reset takes effect.
+- No test logs an error in the cycle in which a core reset takes effect.
 - The detailed router cannot route only the changed nets of a routed block,
   so the ECO routes the whole block again. The new route moved the worst
   setup by 19 to 27 ps against the figure that the repair read (eco-3,
