@@ -299,6 +299,16 @@ module snoop_filter_tb;
   bit         r_held = 1'b0;
   bit [33:0]  r_last = '0;
 
+  // One request followed by its ID
+  bit         watch_on        = 1'b0;
+  bit [11:0]  watch_id        = '0;
+  longint     watch_accepted  = -1;
+  longint     watch_answered  = -1;
+  int         watch_responses = 0;
+  bit [89:0]  watch_response  = '0;
+  int         watch_snoops    = 0;
+  bit [114:0] watch_snoop     = '0;
+
   always @(posedge core_clk) begin
     string message;
     cycle++;
@@ -361,6 +371,8 @@ module snoop_filter_tb;
         if (first_accept < 0)
           first_accept = cycle;
         last_accept = cycle;
+        if (watch_on && req_data[63:52] == watch_id)
+          watch_accepted = cycle;
         if (first_accept_after_reset < 0)
           first_accept_after_reset = cycle;
         if (cycle >= window_start && cycle < window_end)
@@ -370,6 +382,11 @@ module snoop_filter_tb;
         message = model.check_response(rsp_data);
         if (message != "")
           fail(message);
+        if (watch_on && rsp_data[11:0] == watch_id) begin
+          watch_responses++;
+          watch_response = rsp_data;
+          watch_answered = cycle;
+        end
       end else if (rsp_valid) begin
         message = model.peek_response(rsp_data);
         if (message != "")
@@ -378,6 +395,10 @@ module snoop_filter_tb;
       if (snp_valid && snp_ready) begin
         message = model.check_snoop(snp_data, cycle);
         snoops_total++;
+        if (watch_on && snp_data[112:101] == watch_id) begin
+          watch_snoops++;
+          watch_snoop = snp_data;
+        end
         if (snp_data[100])
           broadcast_snoops++;
         if (message != "")
@@ -1746,6 +1767,9 @@ module snoop_filter_tb;
       background_traffic(4'hf, 200);
       wait_quiet();
 
+      // Requests at the edges around the action of a CTRL write
+      control_write_edges();
+
       // Write to STATUS is ignored, and a write and a read presented together
       csr_write(REG_STATUS, 32'hff);
       csr_expect(REG_STATUS, 32'hf, "STATUS after a write to it");
@@ -1758,6 +1782,167 @@ module snoop_filter_tb;
       csr_write(12'h020, 32'hffff_ffff);
       csr_expect(REG_CONTROL, 32'hf, "after an unmapped write");
       check_registers("after enables");
+    endtask
+
+    // Lowest set of a bank with no valid way
+    function automatic int empty_set(int bank);
+      for (int set = 0; set < 256; set++)
+        if (model.valid_ways(bank, set) == 0)
+          return set;
+      return 0;
+    endfunction
+
+    function automatic bit [63:0] watch_request(bit [39:0] address, int agent, bit [5:0] opcode);
+      bit [63:0] request;
+      request         = build(address, agent, opcode);
+      watch_id        = request[63:52];
+      watch_accepted  = -1;
+      watch_answered  = -1;
+      watch_responses = 0;
+      watch_snoops    = 0;
+      watch_on        = 1'b1;
+      return request;
+    endfunction
+
+    task automatic watched(bit [39:0] address, int agent, bit [5:0] opcode, output bit [63:0] request);
+      wait_quiet();
+      request = watch_request(address, agent, opcode);
+      send_queue.push_back(request);
+      wait_quiet();
+    endtask
+
+    // Compares the messages of the followed request with one outcome, field
+    // by field. A snoop type of 0 stands for no snoop.
+    function automatic void expect_watched(string what, bit [63:0] request, bit [2:0] status, bit [2:0] kind,
+                                           bit [55:0] mask, bit broadcast);
+      response_t r;
+      snoop_t    s;
+      watch_on = 1'b0;
+      if (watch_responses != 1) begin
+        fail($sformatf("%0s: %0d responses to ID %03h, expected 1", what, watch_responses, request[63:52]));
+        return;
+      end
+      r = unpack_response(watch_response);
+      $display("enables: %0s, response %0s", what, response_text(watch_response));
+      if (r.status != status)
+        fail($sformatf("%0s: status %0s, expected %0s (%0s)", what, status_name(r.status), status_name(status),
+                       response_text(watch_response)));
+      if (r.snoop_sent != (kind != 0) || r.broadcast != broadcast || r.victim_valid)
+        fail($sformatf("%0s: response with snoop_sent %0b, broadcast %0b and victim_valid %0b, expected %0b, %0b and 0",
+                       what, r.snoop_sent, r.broadcast, r.victim_valid, kind != 0, broadcast));
+      if (watch_snoops != int'(kind != 0))
+        fail($sformatf("%0s: %0d snoops, expected %0d", what, watch_snoops, kind != 0));
+      else if (kind != 0) begin
+        s = unpack_snoop(watch_snoop);
+        if (s.kind != kind || s.mask != mask || s.broadcast != broadcast || s.coarse || s.address != request[39:0])
+          fail($sformatf("%0s: snoop %0s, expected type %03b to mask %014h with broadcast %0b", what,
+                         snoop_text(watch_snoop), kind, mask, broadcast));
+      end
+    endfunction
+
+    // Writes CTRL and sends one request so that it is accepted at the write's
+    // handshake edge (offset 0) or at the edge after it (offset 1). The write
+    // acts at the edge after its handshake. The request of offset 0 issues
+    // from the empty bank queue at that edge and sees the old enable, the
+    // one of offset 1 issues an edge later and sees the new one. The model
+    // takes the new value between the two.
+    task automatic write_meets_request(bit [3:0] value, int offset, bit [39:0] address, int agent,
+                                       bit [5:0] opcode, string what, output bit [63:0] request);
+      bit [1:0] response;
+      bit       completed;
+      longint   handshake;
+      int       waited;
+      wait_quiet();
+      request   = watch_request(address, agent, opcode);
+      handshake = -1;
+      fork
+        axi_write(REG_CONTROL, {28'b0, value}, 4'h1, response, completed);
+        begin
+          // The readys change only at csr_clk edges, so readys seen high
+          // after one edge complete the write at the next, two core edges on.
+          // A request queued now is driven at the next falling edge.
+          waited = 0;
+          do begin
+            @(posedge csr_clk);
+            @(negedge core_clk);
+            #(period_ns / 10.0);
+            waited++;
+          end while (!(pin_s_axi_awvalid && pin_s_axi_wvalid && s_axi_awready && s_axi_wready) && waited < 100);
+          if (waited < 100) begin
+            handshake = cycle + 2;
+            if (offset == 1) begin
+              @(negedge core_clk);
+              #(period_ns / 10.0);
+            end
+            send_queue.push_back(request);
+            if (offset == 1)
+              model.write_control(value);
+          end
+        end
+      join
+      if (!completed || response !== RESP_OKAY)
+        fail($sformatf("%0s: CTRL write completed %0b, answered %02b", what, completed, response));
+      wait_quiet();
+      if (offset == 0 || handshake < 0)
+        model.write_control(value);
+
+      // The placement is checked, since the outcome means nothing without it
+      if (handshake < 0)
+        fail($sformatf("%0s: CTRL write readys not seen", what));
+      else if (write_accept_cycle != handshake)
+        fail($sformatf("%0s: CTRL write accepted at cycle %0d, expected %0d", what, write_accept_cycle, handshake));
+      else if (watch_accepted < 0)
+        fail($sformatf("%0s: request not accepted", what));
+      else if (watch_accepted != handshake + offset)
+        fail($sformatf("%0s: request accepted %0d edges after the CTRL write handshake, expected %0d", what,
+                       watch_accepted - handshake, offset));
+      else
+        $display("enables: %0s, CTRL write handshake at cycle %0d, request accepted at %0d", what, handshake,
+                 watch_accepted);
+    endtask
+
+    // Bank 0 disabled and enabled with a ReadShared accepted at the CTRL
+    // write's handshake edge and with one accepted at the edge after it
+    task automatic control_write_edges();
+      bit [63:0] request;
+      bit [39:0] x;
+      string     what;
+
+      // Disable, request after the handshake: untracked at once
+      enable_banks(4'h1);
+      what = "disable, request accepted after the handshake";
+      x = line(0, empty_set(0), 600);
+      write_meets_request(4'h0, 1, x, 5, OP_READ_SHARED, what, request);
+      expect_watched(what, request, STATUS_UNTRACKED, SNOOP_SHARED, ALL_AGENTS & ~(56'b1 << 5), 1'b1);
+
+      // Disable, request at the handshake: still looked up
+      enable_banks(4'h1);
+      what = "disable, request accepted at the handshake";
+      x = line(0, empty_set(0), 601);
+      write_meets_request(4'h0, 0, x, 6, OP_READ_SHARED, what, request);
+      expect_watched(what, request, STATUS_MISS_ALLOC, 3'b000, '0, 1'b0);
+
+      // Enable, request after the handshake: waits for the sweep, then allocates
+      what = "enable, request accepted after the handshake";
+      x = line(0, 40, 602);
+      write_meets_request(4'h1, 1, x, 7, OP_READ_SHARED, what, request);
+      expect_watched(what, request, STATUS_MISS_ALLOC, 3'b000, '0, 1'b0);
+      if (watch_answered >= 0 && watch_answered - write_accept_cycle < SWEEP_CYCLES)
+        fail($sformatf("%0s: answered %0d cycles after the CTRL write, before the sweep could end", what,
+                       watch_answered - write_accept_cycle));
+      watched(x, 8, OP_READ_UNIQUE, request);
+      what = "ReadUnique of the line allocated after the enable";
+      expect_watched(what, request, STATUS_HIT, SNOOP_INVALIDATE, 56'b1 << 7, 1'b0);
+
+      // Enable, request at the handshake: untracked. The request is still
+      // outstanding when the write acts, which the home agent must avoid,
+      // but the outcome at the ports is defined all the same.
+      csr_write(REG_CONTROL, 32'h0);
+      what = "enable, request accepted at the handshake";
+      x = line(0, 41, 603);
+      write_meets_request(4'h1, 0, x, 9, OP_READ_SHARED, what, request);
+      expect_watched(what, request, STATUS_UNTRACKED, SNOOP_SHARED, ALL_AGENTS & ~(56'b1 << 9), 1'b1);
+      enable_banks(4'hf);
     endtask
 
     // ========================================================================
