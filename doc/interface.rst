@@ -662,6 +662,9 @@ Revision  Change
 ========  ==========================================================================
 1.0       First release. The error log keeps the first error after a clear, and of
           several banks in one cycle the lowest.
+1.0.1     A request that issues at any edge after the one at which a CTRL write
+          acts sees the new enable (1.0 gave it the old enable for one more
+          edge). Ports, registers and the error log are as in 1.0.
 1.1       The error log ranks errors (ERR_LOG). A held error is replaced by one of
           strictly higher rank, and of several banks in one cycle the one of
           highest rank is taken. Registers, fields, ports, reset values and scan

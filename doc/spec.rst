@@ -1016,7 +1016,8 @@ Functional ECO of revision 1.1
 ==============================
 
 Revision 1.1 changes the error log (section Error handling) on the final
-database of release 1.0, which stays buildable and signed off as it was. The
+database that ``make final`` builds from ``rtl/``, which stays buildable as it
+is. The
 RTL change is a patch (``eco/sf_regs.patch``) that make applies to a copy of
 ``rtl/`` under ``build/eco``, and the bench and reference model change by a
 patch of their own. ``make eco-func`` runs the steps in the following table,

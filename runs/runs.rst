@@ -75,6 +75,9 @@ release-1.0  773ab80   every check with --release, lock and      SIGNOFF PASS, 3
                        record compared                           figures equal; own scripts PASS
 eco-bench-1  08b8093   1.1 bench, mutants and coverage on the    PASS, 12 of 12 runs, 30 of 30 and 20 of 20,
                        patched copies; 1.1 bench on 1.0 RTL      99.05% lines; on 1.0 RTL errors and races fail
+bench-4      26bcc1e   lock, design, bench; mutants; 1.1 bench   PASS, 16 of 16 items, 30 of 30 and 20 of 20,
+                       on the patched copies; enables run on     eco-bench 16 of 16; on a38326a's RTL the
+                       the RTL before the issue-rule change      enables run fails (20 errors, CTRL edges)
 signoff-4    7076ef0   ECO configuration, every check, frozen    FAIL: slack (-2.2 ps SS), equiv and rtl
                        from 1.0's final database                 (log_overflow), lvs and drc (empty sites),
                                                                  routing (corner spacing); frozen and goals
@@ -136,4 +139,7 @@ ci-12             bb273e0   .ci/run on a clean clone, empty HOME,     12 passed,
                             beside the ECO's route (8 threads)
 ci-13             5d2948d   .ci/run on a clean clone, empty HOME,     12 passed, 0 failed in 11.1 min (667 s)
                             machine otherwise idle
+ci-14             26bcc1e   .ci/run on a clean clone, empty HOME,     12 passed, 0 failed in 24.9 min (1,496 s),
+                            niced, beside the flow's timing-driven    over the 20-minute aim with the flow beside it
+                            global placement (12 threads)
 ================  ========  ========================================  =============================================
