@@ -12,17 +12,14 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
 
 .PHONY: all handoff test ci bench mutants coverage early own-checks cell-checks final-check power-sources scan-shift xcheck model signoff views clean
 
 all: handoff
 
-# Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 1.0
-# and of the 1.1 ECO
-handoff: final eco-func
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+handoff: final
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 # ------------------------------------------------------------------------------
 # Function
@@ -106,40 +103,21 @@ test ci:
 # when another fails; the target fails if any of them did. The own scripts
 # take the final stages as made (-o): ORFS merges the GDS again at every
 # make of the final stage, which would rewrite it while signoff reads it.
-# Release 1.0 is built and signed off first, then the 1.1 ECO on its
-# database.
-OWN_SCRIPTS     := own-checks cell-checks final-check scan-shift xcheck
-ECO_OWN_SCRIPTS := eco-cell-checks eco-final-check eco-scan-shift eco-xcheck
+OWN_SCRIPTS := own-checks cell-checks final-check scan-shift xcheck
 
-# $(call signoff_run,CONFIG,NAME,OWN SCRIPTS)
-define signoff_run
+signoff: final power-sources
 	mkdir -p build/checks
-	rm -f build/checks/summary_$(2).txt
-	$(SIGNOFF) run $(1) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(2) \
-		> build/checks/signoff_$(2).log 2>&1 & signoff_pid=$$!; \
-	for target in $(3); do \
-		if $(MAKE) --no-print-directory -o final -o eco-func $$target OWN_CHECKS_NETLISTS=1 > build/checks/$$target.log 2>&1; \
+	rm -f build/checks/summary.txt
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/snoop_filter \
+		> build/checks/signoff.log 2>&1 & signoff_pid=$$!; \
+	for target in $(OWN_SCRIPTS); do \
+		if $(MAKE) --no-print-directory -o final $$target OWN_CHECKS_NETLISTS=1 > build/checks/$$target.log 2>&1; \
 		then echo "PASS  $$target" ; else echo "FAIL  $$target (build/checks/$$target.log)"; fi \
-		| tee -a build/checks/summary_$(2).txt; \
+		| tee -a build/checks/summary.txt; \
 	done; \
 	wait $$signoff_pid; verdict=$$?; \
-	cat build/checks/signoff_$(2).log; \
-	! grep -q '^FAIL' build/checks/summary_$(2).txt && [ $$verdict -eq 0 ]
-endef
-
-.PHONY: signoff-base signoff-eco
-
-signoff:
-	$(MAKE) --no-print-directory signoff-base; base=$$?; \
-	$(MAKE) --no-print-directory signoff-eco; eco=$$?; \
-	echo "make signoff: snoop_filter exit $$base, snoop_filter_eco exit $$eco"; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
-
-signoff-base: final power-sources
-	$(call signoff_run,$(CONFIG),snoop_filter,$(OWN_SCRIPTS))
-
-signoff-eco: eco-func power-sources
-	$(call signoff_run,$(ECO_CONFIG),snoop_filter_eco,$(ECO_OWN_SCRIPTS))
+	cat build/checks/signoff.log; \
+	! grep -q '^FAIL' build/checks/summary.txt && [ $$verdict -eq 0 ]
 
 clean:
 	rm -rf build/*

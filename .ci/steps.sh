@@ -29,8 +29,7 @@ step() {
 }
 
 # ------------------------------------------------------------------------------
-# Function lane: bench, mutants, coverage, own checks, and the same for the
-# 1.1 ECO's patched copies
+# Function lane: bench, mutants, coverage and own checks
 # ------------------------------------------------------------------------------
 
 function_lane() {
@@ -38,9 +37,6 @@ function_lane() {
     step mutants      make mutants JOBS=$function_jobs
     step coverage     make coverage JOBS=$function_jobs
     step own-checks   make own-checks
-    step eco-bench    make eco-bench JOBS=$function_jobs
-    step eco-mutants  make eco-mutants JOBS=$function_jobs
-    step eco-coverage make eco-coverage JOBS=$function_jobs
 }
 
 # ------------------------------------------------------------------------------
@@ -83,7 +79,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in cells bench mutants coverage own-checks eco-bench eco-mutants eco-coverage place place-check scan-shift early; do
+for name in cells bench mutants coverage own-checks place place-check scan-shift early; do
     verdict=FAIL seconds="?" rest="(no result)"
     [ ! -f build/ci/$name.result ] || read -r verdict seconds rest < build/ci/$name.result
     log=build/ci/$name.log

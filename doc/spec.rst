@@ -1016,11 +1016,12 @@ Functional ECO of revision 1.1
 ==============================
 
 Revision 1.1 changes the error log (section Error handling) on the final
-database that ``make final`` builds from ``rtl/``, which stays buildable as it
-is. The
-RTL change is a patch (``eco/sf_regs.patch``) that make applies to a copy of
-``rtl/`` under ``build/eco``, and the bench and reference model change by a
-patch of their own. ``make eco-func`` runs the steps in the following table,
+database of release 1.0. Its scripts and patches are kept in ``eco/``, outside
+the build and CI, and run at commit a38326a, where ``make eco-func`` builds
+release 1.0 and applies them. The RTL change is a patch
+(``eco/sf_regs.patch``) that make applies to a copy of ``rtl/`` under
+``build/eco``, and the bench and reference model change by a patch of their
+own. ``make eco-func`` runs the steps in the following table,
 each writing a database of its own into the flow variant ``eco11``, and each
 kept while the content of its inputs is unchanged.
 
