@@ -16,10 +16,11 @@ specification. These notes give what the top level needs to place, connect,
 feed, clock, time and test it.
 
 Each figure below is marked with the run that produced it. The figures come
-from run signoff-3, the sign-off of the routed block from a clean clone of
-commit 0fbc533, which ended with ``SIGNOFF PASS`` and an empty pending list,
-and from the views that ``make handoff`` built on the same database (run
-views-3). The block meets setup by 18.4 ps and hold by 3.2 ps at its worst
+from run signoff-3, the sign-off of the routed block of release 1.0 from a
+clean clone of commit 0fbc533, which ended with ``SIGNOFF PASS`` and an empty
+pending list, and from the views that ``make handoff`` built on the same
+database (run views-3). Release 1.0.1 changes the bank issue logic only and
+is not yet laid out, so its views and figures will replace these. The block meets setup by 18.4 ps and hold by 3.2 ps at its worst
 corners, and drops 1.77% on VDD and 1.46% on VSS.
 
 Figures that rest on the single typical timing view of the fakeram macros, or
@@ -208,8 +209,8 @@ in the following table. The mean arrival is sign-off's, over all registers of
 the clock. The least and most are the minimum and maximum clock tree paths of
 the timing models of run views-3 (with the derates of sign-off), at the
 smallest input transition of their tables. The top level's clock tree should
-place each pin's arrival so that the block's mean arrivals line up with its
-own registers.
+give the two pins one common arrival, placed so that the block's mean
+``core_clk`` arrival lines up with its own registers.
 
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 Corner  core_clk    core_clk    core_clk    csr_clk     csr_clk     csr_clk
@@ -501,24 +502,7 @@ Release 1.1
 ===========
 
 Release 1.1 changes only the error log's capture rule (interface, ERR_LOG).
-Its ports, pins, pin order, outline, clock tree and scan chains are those of
-1.0, and ``make handoff`` writes its views into ``build/views-1.1`` beside
-1.0's. The views of the ECO database of run signoff-4 pass the check against
-their flat block within 0.1 ps at SS, TT and FF (limit 5 ps). Against 1.0's
-flat figures, the port arcs that changed are given in the following table.
-The ECO's cones load the QN nets of the CSR write registers, whose flops also
-drive the AXI handshake outputs. Every other output arc moved by at most
-3.0 ps at SS. The input arcs moved by up to 2.7 ps (setup, ``req_data``) and
-3.0 ps (hold, ``req_valid``) at SS, 1.9 and 2.1 ps at TT and 1.5 and 1.7 ps
-at FF, for a cause that was not read.
-
-==================  ==========================  =========  =========  =========
-Port                Arc                         SS (ps)    TT (ps)    FF (ps)
-==================  ==========================  =========  =========  =========
-``s_axi_awready``   clock to output, late       +9.1       +5.8       +4.3
-``s_axi_bvalid``    clock to output, late       +9.1       +5.8       +4.3
-``scan_out[0]``     clock to output, late       +3.0       +2.1       +1.7
-==================  ==========================  =========  =========  =========
-
-Release 1.1 is not signed off (README, section Release 1.1), so these
-figures are of a database that may still change.
+It is not signed off and is not part of this hand-off. Its views of run
+views-4 were written on the ECO database of run eco11-1, which was built on
+release 1.0, and their port arcs differed from 1.0's by up to +9.1 ps (clock
+to output of ``s_axi_awready`` and ``s_axi_bvalid`` at SS).

@@ -157,6 +157,19 @@ $(VIEWS_DIR)/cell_list.py: scripts/cell_list.py
 $(VIEWS_DIR)/check/flat_%.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) flow/views.tcl
 	$(call views_run,check_flat,$*,$(VIEWS_MODEL_SDC),)
 
+# Worst paths between the clocks and from the bank enables, with the
+# sign-off constraints of functional mode
+VIEWS_CLOCK_SDC ?= constraints/func.sdc
+VIEWS_CLOCKS     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/clocks_$(corner).txt)
+
+.PHONY: views-clocks
+
+views-clocks: $(VIEWS_CLOCKS)
+	@cat $^
+
+$(VIEWS_DIR)/check/clocks_%.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC_FILES) flow/views.tcl
+	$(call views_run,clocks,$*,$(VIEWS_CLOCK_SDC),)
+
 # The models are timed in OpenSTA alone, because openroad reads a netlist only
 # against a technology, and the models have none.
 $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/snoop_filter_%_late.lib $(VIEWS_DIR)/snoop_filter_%_early.lib $(VIEWS_DIR)/check/flat_%.txt $(VIEWS_V) $(VIEWS_MODEL_SDC) flow/views.tcl

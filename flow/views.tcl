@@ -14,8 +14,8 @@ proc fail {id message} {
   error $message
 }
 
-if {$view ni {lef netlist spef liberty sdc check_flat check_model}} {
-  fail 953 "Unknown view '$view': lef, netlist, spef, liberty, sdc, check_flat or check_model."
+if {$view ni {lef netlist spef liberty sdc check_flat check_model clocks}} {
+  fail 953 "Unknown view '$view': lef, netlist, spef, liberty, sdc, check_flat, check_model or clocks."
 }
 
 # ==============================================================================
@@ -597,4 +597,54 @@ if {$view eq "check_model"} {
     file copy -force $output [file rootname $output].failed
     fail 957 "The $corner model differs from the flat block by more than $check_tolerance ps at [llength $failed] arcs, for example [lrange $failed 0 2]. The figures are in [file rootname $output].failed."
   }
+}
+
+# ==============================================================================
+# Paths between the clocks and from the bank enables
+# ==============================================================================
+
+# Read with the sign-off constraints of functional mode at one corner, for
+# the integration notes' window of the csr_clk pin against the core_clk pin
+# and for the paths from each bank's enable register into that bank.
+proc worst_path {side args} {
+  set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    fail 960 "No $side path $args."
+  }
+  set worst [lindex $ends 0]
+  foreach end $ends {
+    if {[get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  return [list [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+}
+
+if {$view eq "clocks"} {
+  set corner [lindex $corners 0]
+  read_timing [list $corner] $::env(VIEW_SDC)
+  set target [open $output w]
+  puts $target [format "%-9s %-24s %-6s %10s  %s" Corner From Check "Slack (ps)" Endpoint]
+
+  foreach {from to} {core_clk csr_clk csr_clk core_clk} {
+    foreach side {max min} check {setup hold} {
+      lassign [worst_path $side -from [get_clocks $from] -to [get_clocks $to]] slack endpoint
+      puts $target [format "%-9s %-24s %-6s %10.1f  %s" $corner "$from to $to" $check $slack $endpoint]
+    }
+  }
+
+  set enables [get_cells -quiet -filter "ref_name =~ *DF*" {u_regs.bank_enable*}]
+  if {[llength $enables] != 4} {
+    fail 961 "Found [llength $enables] bank enable registers, not 4."
+  }
+  foreach cell [lsort [lmap cell $enables {get_full_name $cell}]] {
+    if {![regexp {bank_enable\[(\d)\]} $cell -> bank]} {
+      fail 962 "Cannot read the bank of $cell."
+    }
+    foreach side {max min} check {setup hold} {
+      lassign [worst_path $side -from [get_cells $cell] -to [get_cells "u_bank_$bank.*"]] slack endpoint
+      puts $target [format "%-9s %-24s %-6s %10.1f  %s" $corner [regsub {\$.*} $cell ""] $check $slack $endpoint]
+    }
+  }
+  close $target
 }

@@ -44,6 +44,11 @@ figure that the run does not produce.
    signoff-5   f75b0fb     sign-off 1.1  +17.9     0.0         +3.2 ps    --        0       12,869       88,141
    eco11-4     d0326bb     ECO 1.1       --        --          --         --        1       --           stopped
    eco11-5     f343499     ECO 1.1       --        --          --         --        0       --           stopped
+   synth-4     e99f77f     synthesis     --        --          --         --        --      49,063       70,612
+   place-6     e99f77f     detail place  -13.6     -0.014      --         --        --      51,217       77,884
+   cts-6       e99f77f     clock tree    +40.7     0.0         +10.0 ps   --        --      --           87,327
+   grt-5       e99f77f     global route  +40.1     0.0         +10.0 ps   0         --      --           88,036
+   route-3     e99f77f     detail route  --        --          --         --        --      --           running
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.

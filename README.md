@@ -9,19 +9,20 @@ ASAP7 with the yield-approved cell list at 900 MHz, with 20 SRAM macros. The
 design is described in the specification (`doc/spec.rst`) and its ports and
 registers in the interface (`doc/interface.rst`).
 
-Release 1.1 (error-log ranking) is built as a functional ECO on 1.0's
-final database and is not yet signed off. Its last sign-off run
-(signoff-5, database of run eco11-3, commit f75b0fb) passed setup, the well
-checks, the RTL check, routing, DRC and the frozen check, and failed on 4
-pins over the slew limit at SS and 50 undecided registers in the
-equivalence check. Both stand in `signoff/pending`; the slew fix is in the
-scripts and not yet signed off (section Release 1.1).
+The RTL is that of release 1.0.1, in which each bank's issue logic reads the
+CTRL enable at the edge at which a register write acts (interface, Ordering
+and collisions, and Revisions). Release 1.0.1 is not laid out or signed off
+yet. Its build from synthesis reached global routing with setup +40.1 ps and
+hold +10.0 ps at estimated parasitics and no overflow (run grt-5, commit
+e99f77f); detailed routing, the ECO and final stages and the sign-off are
+the next work.
 
-The block is signed off and released as 1.0 (commit 773ab80, run
-release-1.0). `make signoff` from a clean clone of commit 0fbc533 gave SIGNOFF
-PASS at `snoop_filter` with an empty `signoff/pending`, and every own script
-passed on the same build (run signoff-3); the release run repeated every
-figure. The figures below come from signoff-3 unless another run is named.
+Release 1.0 (commit 773ab80, run release-1.0) was signed off with SIGNOFF
+PASS and an empty `signoff/pending`, and every own script passed on the same
+build (run signoff-3). Its bank issue logic gave a request that issues at the
+second edge after a CTRL write's handshake the old enable, so release 1.0.1
+replaces it. The target table and the picture below are of release 1.0's
+layout (signoff-3, commit 0fbc533), which the new build will replace.
 
 ![Routed block by unit](runs/signoff-3-units.png)
 
@@ -38,7 +39,10 @@ measured figure and the run that measured it. The runs and their commits are
 listed in `runs/runs.rst`. The figures on the routed design come from run
 signoff-3, a `make signoff` from a clean clone of commit 0fbc533 beside the
 locked limits, on the rebuild with every closure fix, the ECO stage and its
-swap stage.
+swap stage. They are figures of release 1.0. The build of release 1.0.1 has
+so far given setup -13.6 ps at placement (limit -55 ps, place-6) and, at
+global route, setup +40.1 ps and hold +10.0 ps with no overflow and 674 hold
+buffers (grt-5).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,6 +72,32 @@ swap stage.
 | Routing | no marker, no open or short | 0 markers, 0 opens, 0 shorts | signoff-3 |
 | DRC deck, LVS | clean | 0 markers in the judged rules on 207 of 1,035 windows; LVS traced without a deck, no open or short | signoff-3 |
 
+## Release 1.0.1
+
+Release 1.0.1 changes the bank issue logic only (commit e99f77f). The
+enable register now takes part in each bank's issue decision beside the
+bank's registered state: a lookup needs the enable and the in-service state,
+and an enabled bank that is not yet in service holds its queue. A request
+that issues at the edge at which a CTRL write acts sees the old enable, and
+one that issues at any later edge the new one (interface, Ordering and
+collisions). Ports, registers, pins, clocks, memories and scan chains are
+those of release 1.0.
+
+- The bench passes 16 of 16 items, with 30 of 30 and 20 of 20 mutants
+  (bench-4). Its enables run places a request at a CTRL write's handshake
+  edge and at the edge after it, for a disable and an enable, checks the
+  outcome of each, and fails on release 1.0's RTL.
+- The layout is rebuilt from synthesis, because no routed database of
+  release 1.0 was left to take an ECO. The build reached global routing
+  (grt-5); detailed routing was in its first iteration at commit time.
+- Not yet done: detailed routing, the ECO and swap stages, the final stage,
+  `make signoff`, the hand-off views, the integration notes' figures and the
+  window of the `csr_clk` pin against the `core_clk` pin there, and the
+  release run. `make views-clocks`, which reports the slacks between the
+  clocks and from each bank enable into its bank, has run only on the tree
+  stage's database with an empty parasitics file, to try its code, and
+  `flow/views_tables.py` only on made-up reports.
+
 ## Release 1.0
 
 Release 1.0 of `snoop_filter` is commit 773ab80. `make signoff` with
@@ -96,76 +126,24 @@ above; its record check found all 19 recorded figures again.
 Release 1.1 changes the error log only: errors are ranked by code (2, 4, 5,
 1, 3 from highest), a held error is replaced by one of strictly higher rank,
 and of several banks in one cycle the highest rank is captured (interface,
-ERR_LOG and Revisions). It is made as a functional ECO on release 1.0's final
-database, and `rtl/`, the 1.0 scripts and the 1.0 configuration are
-unchanged, so `make` still rebuilds and signs off 1.0.
+ERR_LOG and Revisions). It was built as a functional ECO on release 1.0's
+final database and is not signed off. Its scripts, patches and sign-off
+configuration stay in the tree (`eco/`, `design_eco.json`,
+`signoff/snoop_filter_eco.toml`, `signoff/snoop_filter_eco_removed.toml`),
+outside `make signoff`, `make handoff` and CI, because its cones, its list of
+removed gates and its goals are those of release 1.0's layout, which the
+issue-rule change of release 1.0.1 replaced. They run at commit a38326a,
+where `make eco-func` builds release 1.0 and applies them (specification,
+section Functional ECO of revision 1.1; runs eco11-1 to eco11-5).
 
-- `eco/sf_regs.patch` and `eco/bench.patch` are applied by make to copies in
-  `build/eco`. The patched RTL is synthesized with the 1.0 settings in a work
-  folder of its own, and that netlist is the ECO configuration's
-  `files.synth`.
-- `make eco-func` copies the next-state cones of the 17 changed log
-  registers (270 cells) into 1.0's `6_final.odb` under the prefix `eco11_`,
-  removes the 163 gates of 1.0 left without loads and fills their sites,
-  buffers cone inputs whose 1.0 drivers lie more than 40 um away, repairs
-  the new cones on placement estimates with every 1.0 cell and net held,
-  routes only the changed nets around held wires in rounds that keep corner
-  spacing to them, and runs the flow's final stage and GDS merge in the
-  variant folder `eco11` (specification, section Functional ECO of revision
-  1.1; runs eco11-1 to eco11-5).
-- `signoff/snoop_filter_eco.toml` includes the same locked limits, names the
-  patched RTL, bench and netlist, and adds `[frozen]` from 1.0's
-  `6_final.odb` (ports, clock tree, placement, pins, pin order and outline),
-  with the removed gates listed in `signoff/snoop_filter_eco_removed.toml`,
-  which make writes again and sign-off compares. Its goals: cells moved 0,
-  cells added at most 540 (twice the copied cones), nets rerouted at most
-  the 610 changed nets (447 routed, 163 removed with the gates).
-- The bench of 1.1 passes all 12 runs on the patched copy, with 30 of 30 and
-  20 of 20 mutants and 99.05% of lines covered; its errors and races runs
-  fail on 1.0's RTL. The 1.0 bench still passes on 1.0's RTL. CI runs both.
-
-![ECO database by unit, new cells marked](runs/signoff-4-units.png)
-
-The picture shows the ECO database of run signoff-4 by unit, with its 315
-new cells drawn a micron larger in red: they lie along the north strip
-between the banks' error registers and the log registers beside the west
-edge, where 1.0's cone gates lay. It has not been drawn again for the later
-databases.
-
-Sign-off of the ECO has run twice; each miss and its fix stand in the runs
-signoff-4 and signoff-5, and what is open in `signoff/pending`.
-
-| Item | signoff-4 (eco11-1, 8d397de) | signoff-5 (eco11-3, f75b0fb) | Fix |
-|---|---|---|---|
-| Setup, func, SS | -2.2 ps at `u_regs.log_way[2]` | +17.9 ps (worst ECO endpoint `log_overflow` +50.6 ps in the flow's timing) | setup margin of the cones' repair; closed |
-| Equivalence | `u_regs.log_overflow` differs | 50 of 17,916 registers undecided (`u_bank_1.v_sharers` among them) | `log_overflow` copied; the undecided registers are open, cause not read |
-| RTL check | `log_overflow` differs, 40 `u_rsp_queue` bits unmatched | every register and macro input equal | closed |
-| LVS wells, DRC FIN.W.2 and WELL.W.1 | 3 n-wells without a tap, 22 markers | none | removed gates' sites filled again; closed |
-| Routing corner spacing, DRC M2.S.6 and M3.S.6 | 72 violations, 44 deck markers | none | corner rounds in the route step; closed |
-| Slew at SS, both modes | none over | 4 pins over 320 ps, worst 342.5 ps at a cone gate 90 um from a held 1.0 register of drive 1 | far cone inputs buffered (eco11-4); not yet signed off |
-
-The frozen check passed every item in both runs (signoff-5: 328 cells
-added, the 163 listed gates removed, 0 moved, 0 resized, 598 nets
-rerouted), every goal passed, and every own script passed on the ECO's
-netlists and databases: approved cells and SLVT share, the placed-design
-check, the scan shift through 16 of 16 chains, the four-state check.
-
-The held-wire route now checks every round for corners of new metal too
-close to held wires and closes them with obstructions for the next round,
-since the detailed router keeps no corner spacing to special wires: on
-eco11-3's cones, 77, 12, 2 and 0 corners in four rounds (run eco11-3). The
-fix for the slew misses gives the 24 cone inputs whose drivers lie more than
-40 um away a buffer of their own (run eco11-4). Its route stopped twice at
-one M2 pin where a round's obstruction lay on the only access, and the step
-now drops such obstructions (commit f343499). In run eco11-5 the rounds went
-57, 9, 3 and 2 corners with 0 markers, and the corner at that pin came back
-once its obstruction was dropped: the new cell there sits where its pin can
-only be reached beside a held M2 line end, so the fix belongs in the cone
-step's placement, not yet written. The run was ended in round 5, and
-`make eco-func` does not yet complete on the committed scripts.
-
-The from-empty release run of both configurations was not started, so
-release 1.1 is not released.
+At that commit the ECO's last sign-off, signoff-5 (database of run eco11-3,
+commit f75b0fb), passed setup, the well checks, the RTL check, routing, DRC,
+the frozen check, the goals and every own script, and failed on 4 pins over
+the slew limit at SS and 50 undecided registers in the equivalence check,
+which stand in `signoff/pending` under `snoop_filter_eco`. With the cone
+inputs buffered for the slew misses, one M2 corner at a new cell's pin could
+not be closed by routing (eco11-5), so `make eco-func` stops in its route
+step there.
 
 ## Status
 
@@ -209,11 +187,11 @@ Closed:
   - a swap stage after it (`make eco-vt`), which repairs setup misses of the
     ECO's new route by threshold-voltage swaps alone, keeping every
     footprint and wire (eco-4: one flop to LVT, -4.0 ps to +18.4 ps at SS).
-- Release 1.1 ECO stage and configuration (section Release 1.1): bench,
-  mutants and coverage of the patched copies pass (eco-bench-1), the held-wire
-  route reaches 0 markers and no corner too close with no other net changed
-  (eco11-3), the frozen check and goals pass, and the views pass their check
-  (views-4, on eco11-1's database); sign-off failed (signoff-4, signoff-5).
+- The bank issue logic reads the CTRL enable at the edge at which the write
+  acts (release 1.0.1, commit e99f77f). The enables run of the bench checks
+  requests accepted at the write's handshake edge and at the edge after it,
+  for a disable and an enable, and fails on the RTL of release 1.0 with 20
+  errors (bench-4).
 - CI in two lanes at pinned thread counts, within its 20-minute aim (ci-8:
   12.6 min on a clean clone of 7b5641d, the machine otherwise idle; ci-9:
   11.6 min on a clean clone of 44b1b5f, beside three views sessions;
@@ -228,23 +206,25 @@ Closed:
   the 44 checked port arcs is within 0.1 ps of the flat routed block at SS,
   TT and FF (views-3, `doc/integration.rst`).
 
-Open and listed weaknesses (`signoff/pending` lists the release 1.1 items
-of the table in section Release 1.1; nothing of 1.0):
-- Release 1.1 is not signed off, and its from-empty release run was not
-  started. The held-wire route holds the clock nets' non-default rule only as
-  the LEF's spacing, so new wires may lie nearer a clock wire than its
-  double spacing. Its own corner check measures rectangle corners by their
-  distance across; it missed one marker of `drt::check_drc` between two new
-  nets whose corners lie 18 nm and 14 nm apart (eco11-3), and needed all
-  four of eco11-3's rounds. With the cone inputs buffered, one M2 corner at
-  a new cell's pin cannot be closed by routing (eco11-5), so `make eco-func`
-  and the ECO half of `make signoff` stop in the route step.
-- The equivalence check of the ECO left 50 registers of bank 1's sharer
-  vectors undecided (signoff-5), logic that the ECO does not touch; the
-  cause was not read.
-- The 1.1 ECO's port arcs differ from 1.0's: `s_axi_awready` and
-  `s_axi_bvalid` clock-to-output +9.1 ps at SS, the input arcs up to 3.0 ps
-  (`doc/integration.rst`, section Release 1.1).
+Open and listed weaknesses (`signoff/pending` lists only the release 1.1
+items of section Release 1.1):
+- Release 1.1 is not signed off, and its scripts run only at commit a38326a,
+  on release 1.0's database. There, the held-wire route holds the clock
+  nets' non-default rule only as the LEF's spacing, so new wires may lie
+  nearer a clock wire than its double spacing. Its own corner check measures
+  rectangle corners by their distance across; it missed one marker of
+  `drt::check_drc` between two new nets whose corners lie 18 nm and 14 nm
+  apart (eco11-3). With the cone inputs buffered, one M2 corner at a new
+  cell's pin cannot be closed by routing (eco11-5). The ECO's equivalence
+  check left 50 registers of bank 1's sharer vectors undecided (signoff-5),
+  logic that the ECO does not touch, for a cause not read. Its port arcs
+  differed from 1.0's by up to +9.1 ps (`s_axi_awready` and `s_axi_bvalid`
+  clock to output at SS, views-4).
+- The CTRL edge test covers requests accepted at a write's handshake edge
+  and at the edge after it, in the one `csr_clk` phase that the bench
+  drives. A request already waiting in a busy bank queue when the write
+  acts is checked only by the reference model, which accepts either enable
+  for it.
 - No test logs an error in the cycle in which a core reset takes effect.
 - The detailed router cannot route only the changed nets of a routed block,
   so the ECO routes the whole block again. The new route moved the worst
@@ -276,11 +256,10 @@ of the table in section Release 1.1; nothing of 1.0):
 
 ## Sign-off
 
-`signoff run signoff/snoop_filter.toml` is the sign-off of release 1.0 and
-`signoff run signoff/snoop_filter_eco.toml` that of the 1.1 ECO, and only
-SIGNOFF PASS signs either off. `make signoff` runs both, each beside the own
-scripts on its own netlists and databases. Items that still fail stand in `signoff/pending`, one
-row each with its figure, cause and run. `runs/signoff.csv` holds the main
+`signoff run signoff/snoop_filter.toml` is the sign-off of the block, and
+only SIGNOFF PASS signs it off. `make signoff` runs it beside the own scripts
+on the block's netlists and databases. Items that still fail stand in
+`signoff/pending`, one row each with its figure, cause and run. `runs/signoff.csv` holds the main
 figures of run signoff-3, written by `signoff run --record`. The
 block is one level with no hardened partition, so no flat-timing script is
 needed. The project's own scripts cover what `signoff` does not judge: the
@@ -294,7 +273,7 @@ is a goal on the bench's `bench_max_rmw_cycles` figure in the locked limits.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test command: bench, mutants, coverage and own checks of 1.0 and the bench, mutants and coverage of 1.1, beside the flow through placement, then the placed-design check, the scan shift and `signoff run --early` side by side |
+| `make test` | The CI test command: bench, mutants, coverage and own checks, beside the flow through placement, then the placed-design check, the scan shift and `signoff run --early` side by side |
 | `make bench` | `signoff run signoff/snoop_filter.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the same for mutants and coverage |
 | `make model` | the two Murphi models with rumur (outside CI) |
@@ -302,11 +281,9 @@ is a goal on the bench's `bench_max_rmw_cycles` figure in the locked limits.
 | `make own-checks` | the project's own scripts on their test cases |
 | `make scan-shift`, `make xcheck`, `make cell-checks` | scan shift, four-state check and approved-cell check on the built netlists |
 | `make signoff` | the whole build, every own script and `signoff run` with every check (synthesis to global route 64 min at 12 threads, routing 65 min and the ECO 82 min at 14 threads, the swap stage 4 min, the final stage 7 min, and the sign-off run with the own scripts 26 min at 12 jobs, in grt-4, route-2, eco-4 and signoff-3) |
-| `make eco-func` | the release 1.1 ECO on 1.0's final database, into `build/flow/results/asap7/snoop_filter/eco11/`: patched copies and their synthesis, cones, held-wire route, timing, final stage |
-| `make eco-bench`, `make eco-mutants`, `make eco-coverage` | bench, mutants and coverage of the patched copies (`signoff/snoop_filter_eco.toml`) |
-| `make signoff-base`, `make signoff-eco` | the sign-off of one configuration with its own scripts; `make signoff` runs both, 1.0 first |
-| `make handoff` | the hand-off views of 1.0 in `build/views/` and of 1.1 in `build/views-1.1/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make handoff` | the hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make views-check` | each Liberty model against the flat routed block, at 5 ps |
+| `make views-clocks` | worst slacks between the two clocks and from the bank enables at SS, TT and FF, with the sign-off constraints; `flow/views_tables.py build/views/check` prints them and the model check as the integration notes' tables |
 | `make unit-picture` | the layout picture by unit, from the final database |
 
 `build/` may be a link to a folder outside the checkout. A stage is rebuilt
