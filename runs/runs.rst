@@ -147,4 +147,7 @@ ci-13             5d2948d   .ci/run on a clean clone, empty HOME,     12 passed,
 ci-14             26bcc1e   .ci/run on a clean clone, empty HOME,     12 passed, 0 failed in 24.9 min (1,496 s),
                             niced, beside the flow's timing-driven    over the 20-minute aim with the flow beside it
                             global placement (12 threads)
+ci-15             6e76c95   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 43.5 min (2,611 s);
+                            niced, beside the detailed route at 14    place 1,893 s; the 1.1 steps left CI at this
+                            threads                                   commit
 ================  ========  ========================================  =============================================

@@ -198,7 +198,10 @@ Closed:
   ci-10: 12.1 min on a clean clone of 40270a6; ci-11: 14.4 min with the 1.1
   steps, 12 of 12, on a clean clone of 8d397de; ci-12: 13.1 min, 12 of 12,
   on a clean clone of bb273e0; ci-13: 11.1 min, 12 of 12, on a clean clone
-  of 5d2948d).
+  of 5d2948d). On the present machine CI has run only niced beside the flow:
+  ci-14 passed 12 of 12 in 24.9 min (26bcc1e) and ci-15, without the 1.1
+  steps, 9 of 9 in 43.5 min beside the detailed route (6e76c95), so its time
+  alone there is not known.
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
   arc of the timing graph, output tables filled at loads outside the block
