@@ -7,8 +7,8 @@ issue logic reads the CTRL enable at the edge at which the write acts (RTL of
 commit e99f77f). ``make grt FLOW_CORES=12`` and then ``make final
 FLOW_CORES=14`` started at 11:13 from an empty build folder on a clean
 checkout of that RTL. The runs synth-4, place-6, cts-6 and grt-5 of the runs
-table are its stages up to global routing. Detailed routing (route-3) was
-still in its first iteration when this record was written.
+table are its stages up to global routing. Detailed routing and the start of
+the ECO stage are recorded in route-3.
 
 Issue path
 ==========
@@ -63,13 +63,14 @@ Synthesis to global route took 122 min at 12 threads, against 64 min for
 grt-4 on the earlier machine. Timing-driven global placement alone took
 44 min (``Took 2622 seconds: global_placement``), beside CI run ci-14 for
 its first 23 minutes, and the tree step 33 min against 21. The first
-iteration of detailed routing took about 28 min at 14 threads against
-16.8 min in route-2. At that rate the route, the ECO stage, which routes the
-block again, the final stage and the sign-off run do not fit in the time
-left for this build, so they are the next work.
+iteration of detailed routing took about 37 min at 14 threads against
+16.8 min in route-2, and the whole route 2 h 4 min against 61.5 min
+(route-3). At that rate the ECO stage, which routes the block again, the
+final stage and the sign-off run do not fit in the time left for this build,
+so they are the next work.
 
 Not done
 ========
 
-Detailed routing, the ECO and swap stages, the final stage, the sign-off run,
-the hand-off views and the integration notes' figures of release 1.0.1.
+The ECO and swap stages, the final stage, the sign-off run, the hand-off
+views and the integration notes' figures of release 1.0.1.

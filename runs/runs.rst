@@ -48,7 +48,8 @@ figure that the run does not produce.
    place-6     e99f77f     detail place  -13.6     -0.014      --         --        --      51,217       77,884
    cts-6       e99f77f     clock tree    +40.7     0.0         +10.0 ps   --        --      --           87,327
    grt-5       e99f77f     global route  +40.1     0.0         +10.0 ps   0         --      --           88,036
-   route-3     e99f77f     detail route  --        --          --         --        --      --           running
+   route-3     e99f77f     detail route  +14.7     0.0         -8.6 ps    --        0       --           --
+   eco-5       e99f77f     ECO           +14.7     0.0         +5.0 ps    --        --      --           running
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.

@@ -12,10 +12,10 @@ registers in the interface (`doc/interface.rst`).
 The RTL is that of release 1.0.1, in which each bank's issue logic reads the
 CTRL enable at the edge at which a register write acts (interface, Ordering
 and collisions, and Revisions). Release 1.0.1 is not laid out or signed off
-yet. Its build from synthesis reached global routing with setup +40.1 ps and
-hold +10.0 ps at estimated parasitics and no overflow (run grt-5, commit
-e99f77f); detailed routing, the ECO and final stages and the sign-off are
-the next work.
+yet. Its build from synthesis is routed with no marker, and on extracted
+parasitics reads setup +14.7 ps and hold -8.6 ps at SS before the ECO
+stage's repair (runs grt-5 and route-3, commit e99f77f). The ECO stage's
+second route, the final stage and the sign-off are the next work.
 
 Release 1.0 (commit 773ab80, run release-1.0) was signed off with SIGNOFF
 PASS and an empty `signoff/pending`, and every own script passed on the same
@@ -40,9 +40,10 @@ listed in `runs/runs.rst`. The figures on the routed design come from run
 signoff-3, a `make signoff` from a clean clone of commit 0fbc533 beside the
 locked limits, on the rebuild with every closure fix, the ECO stage and its
 swap stage. They are figures of release 1.0. The build of release 1.0.1 has
-so far given setup -13.6 ps at placement (limit -55 ps, place-6) and, at
-global route, setup +40.1 ps and hold +10.0 ps with no overflow and 674 hold
-buffers (grt-5).
+so far given setup -13.6 ps at placement (limit -55 ps, place-6), setup
++40.1 ps and hold +10.0 ps with no overflow at global route (grt-5), and 0
+routing markers with setup +14.7 ps and hold -8.6 ps at SS on extracted
+parasitics before the ECO stage's repair (route-3).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,9 +89,12 @@ those of release 1.0.
   edge and at the edge after it, for a disable and an enable, checks the
   outcome of each, and fails on release 1.0's RTL.
 - The layout is rebuilt from synthesis, because no routed database of
-  release 1.0 was left to take an ECO. The build reached global routing
-  (grt-5); detailed routing was in its first iteration at commit time.
-- Not yet done: detailed routing, the ECO and swap stages, the final stage,
+  release 1.0 was left to take an ECO. Detailed routing ended at 0 markers
+  (route-3). On extracted parasitics the routed block reads setup +14.7,
+  +241.8 and +302.4 ps and hold -8.6, -3.0 and -4.1 ps at SS, TT and FF; the
+  ECO stage split one clock leaf (64.9 ps at TT) and added 64 hold buffers,
+  and its second route was running at commit time.
+- Not yet done: the ECO stage's route, the swap stage, the final stage,
   `make signoff`, the hand-off views, the integration notes' figures and the
   window of the `csr_clk` pin against the `core_clk` pin there, and the
   release run. `make views-clocks`, which reports the slacks between the
