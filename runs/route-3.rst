@@ -47,6 +47,11 @@ unchanged::
 
     [INFO FLW-0962] 153 cells added, removed, resized, moved or reconnected (65 more cells), 308 nets reconnected.
 
-The changed cells make the stage route the block again, which started at
-15:32 and was still running when this record was written. The swap stage,
-the final stage and the sign-off run follow it.
+The changed cells make the stage route the block again. That route started
+at 15:32 and was ended by hand three minutes later (run eco-5, stopped):
+at route-3's pace it would have ended at about 17:30, with the swap stage,
+the final stage and the sign-off run still to follow, past the time left for
+this build. The machine was used instead for a CI run alone and for the
+report between the clocks on the routed block. The route stage's results
+and stamp are kept, so ``make final`` starts again at the ECO stage while the
+inputs of the earlier stages are unchanged.

@@ -49,7 +49,7 @@ figure that the run does not produce.
    cts-6       e99f77f     clock tree    +40.7     0.0         +10.0 ps   --        --      --           87,327
    grt-5       e99f77f     global route  +40.1     0.0         +10.0 ps   0         --      --           88,036
    route-3     e99f77f     detail route  +14.7     0.0         -8.6 ps    --        0       --           --
-   eco-5       e99f77f     ECO           +14.7     0.0         +5.0 ps    --        --      --           running
+   eco-5       e99f77f     ECO           +14.7     0.0         +5.0 ps    --        --      --           stopped
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.

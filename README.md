@@ -14,8 +14,8 @@ CTRL enable at the edge at which a register write acts (interface, Ordering
 and collisions, and Revisions). Release 1.0.1 is not laid out or signed off
 yet. Its build from synthesis is routed with no marker, and on extracted
 parasitics reads setup +14.7 ps and hold -8.6 ps at SS before the ECO
-stage's repair (runs grt-5 and route-3, commit e99f77f). The ECO stage's
-second route, the final stage and the sign-off are the next work.
+stage's repair (runs grt-5 and route-3, commit e99f77f). The ECO stage,
+the swap and final stages and the sign-off are the next work.
 
 Release 1.0 (commit 773ab80, run release-1.0) was signed off with SIGNOFF
 PASS and an empty `signoff/pending`, and every own script passed on the same
@@ -92,8 +92,10 @@ those of release 1.0.
   release 1.0 was left to take an ECO. Detailed routing ended at 0 markers
   (route-3). On extracted parasitics the routed block reads setup +14.7,
   +241.8 and +302.4 ps and hold -8.6, -3.0 and -4.1 ps at SS, TT and FF; the
-  ECO stage split one clock leaf (64.9 ps at TT) and added 64 hold buffers,
-  and its second route was running at commit time.
+  ECO stage split one clock leaf (64.9 ps at TT) and added 64 hold buffers
+  (estimated hold +5.0 ps at FF), and its second route was stopped by hand,
+  since it could not end with the stages after it in this build's time
+  (eco-5).
 - Not yet done: the ECO stage's route, the swap stage, the final stage,
   `make signoff`, the hand-off views, the integration notes' figures and the
   window of the `csr_clk` pin against the `core_clk` pin there, and the
