@@ -124,9 +124,11 @@ def clock_tables(pairs, enables):
 def main():
     parser = argparse.ArgumentParser(description="Print the integration notes' tables from the views checks.")
     parser.add_argument("check_folder", type=Path, help="the views' check folder, such as build/views/check")
+    parser.add_argument("--clocks-only", action="store_true", help="print the clock tables alone")
     arguments = parser.parse_args()
-    print("\n".join(model_table(read_models(arguments.check_folder))))
-    print()
+    if not arguments.clocks_only:
+        print("\n".join(model_table(read_models(arguments.check_folder))))
+        print()
     print("\n".join(clock_tables(*read_clocks(arguments.check_folder))))
 
 

@@ -55,3 +55,53 @@ this build. The machine was used instead for a CI run alone and for the
 report between the clocks on the routed block. The route stage's results
 and stamp are kept, so ``make final`` starts again at the ECO stage while the
 inputs of the earlier stages are unchanged.
+
+Paths between the clocks and from the bank enables
+==================================================
+
+``make views-clocks VIEWS_ODB=.../5_3_fillcell.odb`` timed the routed block,
+before the ECO stage, with its own extraction and the sign-off constraints of
+functional mode, one corner per session. ``flow/views_tables.py
+--clocks-only`` printed the tables below. The first gives the worst slack of
+the paths between the clocks. The second turns it into the window in which
+the ``csr_clk`` pin may arrive against the ``core_clk`` pin, negative for
+earlier, at each corner and at all three. The third gives the worst paths
+from each bank's enable register into that bank, whose setup paths all end at
+a macro's chip enable.
+
+======================  ======  ========  ========  ========
+Paths                   Check   SS (ps)   TT (ps)   FF (ps)
+======================  ======  ========  ========  ========
+core_clk to csr_clk     setup   +318.5    +543.3    +668.7
+core_clk to csr_clk     hold    +69.7     +46.5     +37.5
+csr_clk to core_clk     setup   +357.8    +565.9    +691.0
+csr_clk to core_clk     hold    +145.8    +86.3     +47.3
+======================  ======  ========  ========  ========
+
+======  ==============  ==============
+Corner  Earliest (ps)   Latest (ps)
+======  ==============  ==============
+SS      -145.8          +69.7
+TT      -86.3           +46.5
+FF      -47.3           +37.5
+All     -47.3           +37.5
+======  ==============  ==============
+
+============================  ======  ========  ========  ========
+Register                      Check   SS (ps)   TT (ps)   FF (ps)
+============================  ======  ========  ========  ========
+``u_regs.bank_enable[0]``     setup   +353.6    +544.4    +652.5
+``u_regs.bank_enable[0]``     hold    +160.3    +115.9    +84.3
+``u_regs.bank_enable[1]``     setup   +378.1    +559.6    +662.6
+``u_regs.bank_enable[1]``     hold    +226.4    +153.5    +111.6
+``u_regs.bank_enable[2]``     setup   +253.0    +471.8    +597.6
+``u_regs.bank_enable[2]``     hold    +248.3    +172.8    +128.5
+``u_regs.bank_enable[3]``     setup   +197.8    +420.5    +547.4
+``u_regs.bank_enable[3]``     hold    +265.8    +189.3    +145.4
+============================  ======  ========  ========  ========
+
+These figures are of the routed block before the ECO stage's hold buffers
+and clock-leaf split and its second route, so they are not those of the
+block to be handed off, which the integration notes will take from its
+sign-off. The enable paths are at least 197.8 ps clear for setup and 84.3 ps
+for hold at every corner.

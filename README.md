@@ -100,9 +100,13 @@ those of release 1.0.
   `make signoff`, the hand-off views, the integration notes' figures and the
   window of the `csr_clk` pin against the `core_clk` pin there, and the
   release run. `make views-clocks`, which reports the slacks between the
-  clocks and from each bank enable into its bank, has run only on the tree
-  stage's database with an empty parasitics file, to try its code, and
-  `flow/views_tables.py` only on made-up reports.
+  clocks and from each bank enable into its bank, has run on the routed
+  block before the ECO stage (route-3): the enable paths are at least
+  197.8 ps clear for setup and 84.3 ps for hold at every corner, and the
+  `csr_clk` pin window there is -47.3 to +37.5 ps against `core_clk`, a
+  figure of that database, not of the block to be handed off.
+  `flow/views_tables.py` has printed the clock tables from real reports and
+  the model table only from made-up ones.
 
 ## Release 1.0
 
