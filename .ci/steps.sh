@@ -10,9 +10,10 @@ rm -rf build/ci
 mkdir -p build/ci
 
 # Thread counts are pinned so that a run repeats exactly: the function lane
-# and the flow lane together take 12 of the machine's 15 cores.
+# and the flow lane together take 14 of the machine's 15 cores. The flow lane
+# sets CI's time, since the function lane ends in under half of it.
 function_jobs=4
-flow_cores=6
+flow_cores=10
 started=$SECONDS
 
 # Each step writes its verdict and time to build/ci/NAME.result.
