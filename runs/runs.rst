@@ -151,4 +151,10 @@ ci-14             26bcc1e   .ci/run on a clean clone, empty HOME,     12 passed,
 ci-15             6e76c95   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 43.5 min (2,611 s);
                             niced, beside the detailed route at 14    place 1,893 s; the 1.1 steps left CI at this
                             threads                                   commit
+ci-16             c37021f   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 24.6 min (1,476 s); place
+                            machine otherwise idle but for a          1,059 s and its check 407 s at 6 threads, the
+                            two-core views session (12 min)           function lane 465 s
+ci-17             503fc5d   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 20.3 min (1,218 s), 18 s
+                            machine otherwise idle, flow lane at 10   over the aim; place 892 s, its check 314 s
+                            threads
 ================  ========  ========================================  =============================================

@@ -202,16 +202,18 @@ Closed:
   requests accepted at the write's handshake edge and at the edge after it,
   for a disable and an enable, and fails on the RTL of release 1.0 with 20
   errors (bench-4).
-- CI in two lanes at pinned thread counts, within its 20-minute aim (ci-8:
+- CI in two lanes at pinned thread counts, within its 20-minute aim on the
+  earlier machine (ci-8:
   12.6 min on a clean clone of 7b5641d, the machine otherwise idle; ci-9:
   11.6 min on a clean clone of 44b1b5f, beside three views sessions;
   ci-10: 12.1 min on a clean clone of 40270a6; ci-11: 14.4 min with the 1.1
   steps, 12 of 12, on a clean clone of 8d397de; ci-12: 13.1 min, 12 of 12,
   on a clean clone of bb273e0; ci-13: 11.1 min, 12 of 12, on a clean clone
-  of 5d2948d). On the present machine CI has run only niced beside the flow:
-  ci-14 passed 12 of 12 in 24.9 min (26bcc1e) and ci-15, without the 1.1
-  steps, 9 of 9 in 43.5 min beside the detailed route (6e76c95), so its time
-  alone there is not known.
+  of 5d2948d). On the present machine, about half as fast, ci-16 passed 9 of
+  9 in 24.6 min alone (c37021f), set by the flow lane, and with that lane at
+  10 threads ci-17 passed 9 of 9 in 20.3 min (503fc5d), 18 s over the aim.
+  ci-14 (12 of 12, 24.9 min) and ci-15 (9 of 9, 43.5 min) ran niced beside
+  the flow.
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
   arc of the timing graph, output tables filled at loads outside the block
@@ -239,6 +241,8 @@ items of section Release 1.1):
   acts is checked only by the reference model, which accepts either enable
   for it.
 - No test logs an error in the cycle in which a core reset takes effect.
+- CI takes 20.3 min alone on the present machine (ci-17), 18 s over its
+  20-minute aim; its flow lane's placement sets that time.
 - The detailed router cannot route only the changed nets of a routed block,
   so the ECO routes the whole block again. The new route moved the worst
   setup by 19 to 27 ps against the figure that the repair read (eco-3,
@@ -293,7 +297,7 @@ is a goal on the bench's `bench_max_rmw_cycles` figure in the locked limits.
 | `make synth` ... `make final` | ORFS stages into `build/flow/`, a database after each; `make eco` is the timing ECO on the routed database and `make eco-vt` its swap stage, between `route` and `final` |
 | `make own-checks` | the project's own scripts on their test cases |
 | `make scan-shift`, `make xcheck`, `make cell-checks` | scan shift, four-state check and approved-cell check on the built netlists |
-| `make signoff` | the whole build, every own script and `signoff run` with every check (synthesis to global route 64 min at 12 threads, routing 65 min and the ECO 82 min at 14 threads, the swap stage 4 min, the final stage 7 min, and the sign-off run with the own scripts 26 min at 12 jobs, in grt-4, route-2, eco-4 and signoff-3) |
+| `make signoff` | the whole build, every own script and `signoff run` with every check (synthesis to global route 64 min at 12 threads, routing 65 min and the ECO 82 min at 14 threads, the swap stage 4 min, the final stage 7 min, and the sign-off run with the own scripts 26 min at 12 jobs, in grt-4, route-2, eco-4 and signoff-3; on the present machine synthesis to global route took 122 min and routing 124 min, in grt-5 and route-3) |
 | `make handoff` | the hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make views-check` | each Liberty model against the flat routed block, at 5 ps |
 | `make views-clocks` | worst slacks between the two clocks and from the bank enables at SS, TT and FF, with the sign-off constraints; `flow/views_tables.py build/views/check` prints them and the model check as the integration notes' tables |
