@@ -11,7 +11,7 @@ registers in the interface (`doc/interface.rst`).
 
 The RTL is that of release 1.0.1, in which each bank's issue logic reads the
 CTRL enable at the edge at which a register write acts (interface, Ordering
-and collisions, and Revisions). Release 1.0.1 is not laid out or signed off
+and collisions, and Revisions). Its layout is not finished or signed off
 yet. Its build from synthesis is routed with no marker, and on extracted
 parasitics reads setup +14.7 ps and hold -8.6 ps at SS before the ECO
 stage's repair (runs grt-5 and route-3, commit e99f77f). The ECO stage,
