@@ -16,12 +16,11 @@ specification. These notes give what the top level needs to place, connect,
 feed, clock, time and test it.
 
 Each figure below is marked with the run that produced it. The figures come
-from run signoff-3, the sign-off of the routed block of release 1.0 from a
-clean clone of commit 0fbc533, which ended with ``SIGNOFF PASS`` and an empty
-pending list, and from the views that ``make handoff`` built on the same
-database (run views-3). Release 1.0.1 changes the bank issue logic only and
-is not yet laid out, so its views and figures will replace these. The block meets setup by 18.4 ps and hold by 3.2 ps at its worst
-corners, and drops 1.77% on VDD and 1.46% on VSS.
+from run signoff-6, the sign-off of the routed block of release 1.0.1 on
+commit 72aa755, which ended with ``SIGNOFF PASS``, and from the views that
+``make views`` built on the same database (run views-5). The block meets
+setup by 23.5 ps and hold by 4.9 ps at its worst corners, and drops 1.77% on
+VDD and 1.47% on VSS.
 
 Figures that rest on the single typical timing view of the fakeram macros, or
 on the fixed power figure per macro, are marked as estimates.
@@ -66,29 +65,37 @@ name the clock pin of one register of the delivered netlist as the reference
 pin (section `Port budgets`_), so they apply to that netlist with its SPEF.
 The netlist, the SPEF and each SDC were read without the database in plain
 OpenSTA with the kit's libraries, and gave sign-off's figures, as in the
-following table (views of run views-3, read once by a session script that
-is not kept).
+following table (views of run views-5, read by a session script that is
+not kept, one corner and mode a session).
 
 =============  ======  ======================  ======================
 Mode, corner   Check   Views in OpenSTA (ps)   Sign-off (ps)
 =============  ======  ======================  ======================
-func, SS       setup   +18.37                  +18.37
-func, SS       hold    +8.23                   +8.23
-func, FF       setup   +297.99                 +299.03
-func, FF       hold    +3.17                   +3.17
-shift, SS      setup   +504.39                 +498.63
-shift, SS      hold    +24.76                  +8.23
+func, SS       setup   +23.52                  +23.52
+func, SS       hold    +15.24                  +15.86
+func, TT       setup   +241.55                 +242.36
+func, TT       hold    +12.36                  +12.22
+func, FF       setup   +297.34                 +297.10
+func, FF       hold    +4.46                   +4.85
+shift, SS      setup   +477.05                 +496.30
+shift, SS      hold    +30.96                  +15.86
+shift, FF      setup   +738.23                 +749.56
+shift, FF      hold    +7.87                   +4.85
 =============  ======  ======================  ======================
 
-The setup figure at FF differs by 1.0 ps, because the written budgets name a
-reference register chosen over all three corners at once. In shift mode the
-worst setup path is the bound from ``core_rst_n`` to its synchronizer, which
-reads 5.8 ps better in the written SDC; the cause of that difference was not
-read. In shift mode plain OpenSTA passes no clock edge through a clock gate
-whose test enable is held at 1, so the registers behind the gates are not
-timed there, and the worst hold path, which lies behind a gate, is not seen.
-Sign-off times those registers. A top level that times shift mode in
-OpenSTA must allow for it. TT was not read this way.
+The functional figures differ by up to 0.8 ps, for a cause that was not
+read. The written budgets name a reference register chosen over all three
+corners at once (section `Port budgets`_). In shift mode the worst setup
+path is the bound from ``core_rst_n`` to its synchronizer, and the written
+SDC's ``core_clk`` reference, ``u_regs.error_set[16]``, arrives 19.2 ps
+later at SS than the register that sign-off chooses there, so that path
+reads 19.25 ps worse in the written SDC. At FF it reads 11.3 ps worse; that
+path was not read. In shift mode plain OpenSTA passes no clock edge through
+a clock gate whose test enable is held at 1, so the registers behind the
+gates are not timed there, and sign-off's worst hold paths, which run
+through such registers, are not seen. Sign-off times those registers. A top
+level that times shift mode in OpenSTA must allow for both. TT was read in
+functional mode only.
 
 Each timing model is checked against the flat block (section
 `Timing models`_), with the figures in ``build/views/check/``.
@@ -122,8 +129,8 @@ shapes of 0.024 by 0.216 um at a pitch of 1.536 um, and the west pins M4 shapes
 of 0.216 by 0.024 um at a pitch of 0.576 um, except the scan pins, which are
 spread along the west channel. Every bus has its LSB
 westmost on the north edge and northmost on the west edge. The pin groups of
-run views-3 (the abstract of signoff-3's database, the same as in signoff-1)
-are given in the following table, with coordinates of the pin
+run views-5 (the abstract of signoff-6's database, the same as in release
+1.0) are given in the following table, with coordinates of the pin
 centres from the block's origin.
 
 =====================================  ======  =====  =====  ========================
@@ -147,7 +154,7 @@ n = 0 to 14                                                  4.656, ``scan_in`` 
 The order within each edge is that of ``pin_order.cfg``, which lists one port
 bit a line under ``#N`` (west to east) and ``#W`` (north to south). The file is
 handed over as the build used it, and the routed database was checked against
-it (pin check of the routed-database script in run signoff-3).
+it (pin check of the routed-database script in run signoff-6).
 
 Supplies
 ========
@@ -171,26 +178,26 @@ resistance above the M9 straps was modelled.
 
 The specification's limit is 3% per rail, analysed at the typical corner
 (21.0 mV of 0.70 V) and counted from the bump feeds to the cells. Under the
-feed model the block uses 1.77% (12.4 mV) on VDD and 1.46% (10.3 mV) on VSS
-between its M9 straps and its cells, so 1.23% (8.6 mV) on VDD and 1.54%
-(10.8 mV) on VSS of that limit are left for any drop that the chip's grid
+feed model the block uses 1.77% (12.4 mV) on VDD and 1.47% (10.3 mV) on VSS
+between its M9 straps and its cells, so 1.23% (8.6 mV) on VDD and 1.53%
+(10.7 mV) on VSS of that limit are left for any drop that the chip's grid
 adds between the bumps and the block's straps. The drops of the levels add, so
 the chip must feed the block from bumps that land on its straps at least as
 densely as the feed model, and keep its own drop between the bumps and the
-straps within that share. The figures of run signoff-3 are given in the
+straps within that share. The figures of run signoff-6 are given in the
 following table. They rest on the fixed power figure of each macro and on a
 workload activity from a run without cell delays, so they are estimates.
 
 ========================  ==========  ==========  ===========
 Figure                    VDD         VSS         Run
 ========================  ==========  ==========  ===========
-Worst static drop         1.77%       1.46%       signoff-3
+Worst static drop         1.77%       1.47%       signoff-6
 Limit                     3%          3%
-Power, workload at TT     132.7 mW                signoff-3
+Power, workload at TT     132.7 mW                signoff-6
 ========================  ==========  ==========  ===========
 
-The worst drop of both rails lies at bank 1's coarse macro on the south
-edge.
+The worst VDD drop lies at bank 1's coarse macro on the south edge, and the
+worst VSS drop at a cell of bank 0's logic at (87.1, 84.8) um.
 
 Clocks
 ======
@@ -200,30 +207,62 @@ come from one source, with ``csr_clk`` divided from it outside the block, so
 that every rising edge of ``csr_clk`` falls on a rising edge of ``core_clk``
 at the block's pins. The paths between the clocks are timed as synchronous
 with the edges coincident at the pins. Any skew between the two pins at the
-top level is therefore spent from the slack of those paths, and the top level
-must balance the two pins as one clock.
+top level is therefore spent from the slack of those paths, so the top level
+must give the two pins one common arrival, and any difference between them,
+its own uncertainty included, must lie within the window below.
+
+The worst slacks of the paths in each direction between the clocks are given
+in the following table (run views-5: the final database with the delivered
+SPEF and the sign-off constraints of functional mode, one corner a
+session). They include the block's clock uncertainty of 33 ps for setup and
+8 ps for hold.
+
+======================  ======  ========  ========  ========
+Paths                   Check   SS (ps)   TT (ps)   FF (ps)
+======================  ======  ========  ========  ========
+core_clk to csr_clk     setup   +315.3    +540.5    +666.3
+core_clk to csr_clk     hold    +70.8     +46.9     +37.9
+csr_clk to core_clk     setup   +354.3    +562.1    +687.6
+csr_clk to core_clk     hold    +142.2    +84.2     +45.9
+======================  ======  ========  ========  ========
+
+The hold slacks bound the window. A ``csr_clk`` pin that arrives early takes
+hold slack from the paths from ``csr_clk`` to ``core_clk``, and one that
+arrives late from the paths the other way. The window of the ``csr_clk`` pin's
+arrival against the ``core_clk`` pin's, negative for earlier, is given in the
+following table. The setup slacks allow more at every corner.
+
+======  ==============  ==============
+Corner  Earliest (ps)   Latest (ps)
+======  ==============  ==============
+SS      -142.2          +70.8
+TT      -84.2           +46.9
+FF      -45.9           +37.9
+All     -45.9           +37.9
+======  ==============  ==============
 
 Inside the block the ``csr_clk`` tree is built to the insertion delay of the
-core tree at the register unit. The insertion delays of run signoff-3 are given
-in the following table. The mean arrival is sign-off's, over all registers of
-the clock. The least and most are the minimum and maximum clock tree paths of
-the timing models of run views-3 (with the derates of sign-off), at the
-smallest input transition of their tables. The top level's clock tree should
-give the two pins one common arrival, placed so that the block's mean
-``core_clk`` arrival lines up with its own registers.
+core tree at the register unit. The insertion delays of run signoff-6 are
+given in the following table. The mean arrival is sign-off's, over all
+registers of the clock. The least and most are the minimum and maximum clock
+tree paths of the timing models of run views-5 (with the derates of
+sign-off), at the smallest input transition of their tables. The mean
+arrivals of the two clocks differ by at most 5.2 ps, so the one common
+arrival of the two pins can be placed so that the block's mean ``core_clk``
+arrival lines up with the top level's own registers.
 
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 Corner  core_clk    core_clk    core_clk    csr_clk     csr_clk     csr_clk
         mean (ps)   least (ps)  most (ps)   mean (ps)   least (ps)  most (ps)
 ======  ==========  ==========  ==========  ==========  ==========  ==========
-SS      517         354         590         513         474         538
-TT      385         265         446         378         350         397
-FF      310         213         364         298         276         313
+SS      486         330         555         489         450         512
+TT      361         251         416         361         333         378
+FF      290         206         342         284         263         298
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 
-The largest register skew that sign-off reports is 121.7 ps (run signoff-3).
-The skew between the port registers of ``core_clk`` is 49.8 ps at SS, within
-the specification's 55.6 ps.
+The largest register skew that sign-off reports is 111.6 ps (run signoff-6).
+The skew between the port registers of ``core_clk`` is 55.0 ps at SS, within
+the specification's 55.6 ps, and 38.1 and 27.7 ps at TT and FF.
 
 Resets
 ======
@@ -245,7 +284,7 @@ Reset           Cycles of its own clock   Length
 The lengths are the specification's (section Resets) for the RTL with the
 core reset order of design review case D1, in which the core logic takes the
 synchronized core reset two core cycles after the AXI slave. The block of
-run signoff-3 carries that change.
+run signoff-6 carries that change.
 
 Port budgets
 ============
@@ -288,7 +327,7 @@ The block has full scan with 16 chains of ``SDFH`` flops, which shift at
 100 MHz with ``scan_en`` at 1. In shift mode ``scan_en`` also opens every clock
 gate. Chains 0 to 14 hold ``core_clk`` flops and chain 15 the ``csr_clk``
 flops, so both clocks must be pulsed during shift, with coincident edges as in
-functional mode. The chain lengths of run signoff-3 (scan shift on the final
+functional mode. The chain lengths of run signoff-6 (scan shift on the final
 netlist) are given in the following table.
 
 ================  ============  ======================
@@ -341,8 +380,8 @@ the models in three steps.
    shortest for the early model. Each index is set as a load outside the
    block, and the SPEF is read again after each change of load: with the
    SPEF read once, a changed port load did not reach the delay of the port's
-   driver, and ``snp_valid``, whose driver sits 95 um from its pin, missed
-   the check by 18.8 ps at SS.
+   driver, and on release 1.0's database ``snp_valid``, whose driver sat
+   95 um from its pin, missed the check by 18.8 ps at SS.
 2. The min delay of each delay arc in the timing graph is scaled by the early
    derate and its max delay by the late derate, one arc at a time, and the
    derates are then set to 1. The worst setup and hold slacks inside the
@@ -360,8 +399,8 @@ the models in three steps.
    own. Since those tables already hold the wire inside the block, each
    output pin is written with no capacitance. The tool gives an output pin
    the capacitance of that wire, and the timer adds it to the load of the
-   model's output, which counted ``snp_valid``'s 9.5 fF twice (14.7 ps at
-   SS).
+   model's output, which on release 1.0's database counted ``snp_valid``'s
+   9.5 fF twice (14.7 ps at SS).
 
 The models are written without input drivers and without output loads, since
 the tool folds an input's driving cell into every arc and an output's load
@@ -387,8 +426,8 @@ The models of run signoff-1 as ``write_timing_model`` writes them, one model a
 corner, missed the check by up to 291 ps at SS, 226 ps at TT and 191 ps at FF.
 Their input arcs lacked the derates, each output held only its longest clock
 to output, and each output table counted a 10 fF load twice. The models
-written as above (run views-3, on the database of run signoff-3) pass at
-every corner, each arc within 0.1 ps of the flat block. The figures are given
+written as above (run views-5, on the database of run signoff-6) pass at
+every corner, each arc within 0.2 ps of the flat block. The figures are given
 in the following table, in picoseconds, with the flat block first and the
 models second at each corner.
 
@@ -396,54 +435,54 @@ models second at each corner.
 Port                  Arc        SS                TT                FF
                                  flat     model    flat     model    flat     model
 ====================  =========  =======  =======  =======  =======  =======  =======
-``req_valid``         setup      19.7     19.7     -13.9    -13.9    -32.1    -32.1
-``req_valid``         hold       425.5    425.5    316.4    316.4    254.2    254.2
-``req_data[0]``       setup      -289.2   -289.2   -226.8   -226.8   -188.6   -188.5
-``req_data[0]``       hold       422.6    422.7    320.8    320.8    262.6    262.6
-``req_data[63]``      setup      -265.5   -265.5   -216.1   -216.1   -183.7   -183.7
-``req_data[63]``      hold       392.9    392.9    299.8    299.8    249.8    249.8
-``req_ready``         c2o max    1028.5   1028.5   759.5    759.5    598.6    598.6
-``req_ready``         c2o min    613.2    613.2    447.2    447.2    352.5    352.5
-``rsp_ready``         setup      -10.1    -10.1    -38.2    -38.2    -50.0    -49.9
-``rsp_ready``         hold       413.6    413.7    318.8    318.7    266.1    266.0
-``rsp_valid``         c2o max    1018.3   1018.3   744.1    744.1    581.1    581.1
-``rsp_valid``         c2o min    631.1    631.1    463.2    463.2    367.4    367.5
-``rsp_data[0]``       c2o max    731.9    731.8    530.2    530.2    416.9    416.9
-``rsp_data[0]``       c2o min    635.8    635.8    465.3    465.3    366.1    366.1
-``rsp_data[89]``      c2o max    693.1    693.2    503.1    503.1    395.3    395.3
-``rsp_data[89]``      c2o min    598.8    598.7    438.6    438.6    346.7    346.7
-``snp_ready``         setup      4.3      4.3      -8.7     -8.7     -12.3    -12.3
-``snp_ready``         hold       379.0    379.0    278.5    278.5    221.9    221.9
-``snp_valid``         c2o max    999.9    999.9    746.5    746.6    594.1    594.1
-``snp_valid``         c2o min    658.9    658.9    492.2    492.3    396.1    396.2
-``snp_data[0]``       c2o max    666.5    666.5    488.3    488.3    385.8    385.8
-``snp_data[0]``       c2o min    576.4    576.4    425.0    425.0    337.5    337.5
-``snp_data[114]``     c2o max    803.1    803.1    593.0    593.0    475.0    474.9
-``snp_data[114]``     c2o min    695.9    695.8    517.2    517.2    411.5    411.5
-``s_axi_awvalid``     setup      -179.5   -179.5   -154.3   -154.3   -131.6   -131.6
-``s_axi_awvalid``     hold       423.2    423.2    320.5    320.5    258.1    258.1
-``s_axi_wdata[0]``    setup      -307.8   -307.8   -241.4   -241.4   -196.2   -196.3
-``s_axi_wdata[0]``    hold       415.1    415.1    316.6    316.6    256.1    256.1
-``s_axi_araddr[11]``  setup      -134.8   -134.8   -105.6   -105.6   -85.4    -85.4
-``s_axi_araddr[11]``  hold       413.6    413.6    312.7    312.7    249.8    249.8
-``s_axi_awready``     c2o max    818.6    818.6    590.4    590.4    456.2    456.2
-``s_axi_awready``     c2o min    648.1    648.2    470.6    470.6    364.3    364.3
-``s_axi_bvalid``      c2o max    769.3    769.3    555.7    555.7    429.8    429.8
-``s_axi_bvalid``      c2o min    606.0    606.0    440.7    440.7    343.1    343.2
-``s_axi_rdata[0]``    c2o max    678.7    678.7    492.9    493.0    383.4    383.4
-``s_axi_rdata[0]``    c2o min    594.5    594.5    434.6    434.6    339.6    339.7
-``scan_in[0]``        setup      -230.5   -230.5   -175.1   -175.1   -145.6   -145.6
-``scan_in[0]``        hold       354.2    354.2    268.9    268.8    223.5    223.5
-``scan_in[15]``       setup      -324.3   -324.3   -249.6   -249.6   -202.6   -202.6
-``scan_in[15]``       hold       421.1    421.1    322.5    322.5    259.0    259.0
-``scan_out[0]``       c2o max    781.5    781.5    572.9    572.9    453.7    453.7
-``scan_out[0]``       c2o min    681.9    681.9    500.9    500.9    397.7    397.7
-``scan_out[15]``      c2o max    682.6    682.6    497.2    497.2    387.3    387.3
-``scan_out[15]``      c2o min    601.5    601.5    439.4    439.4    343.2    343.2
+``req_valid``         setup      32.1     32.1     -11.2    -11.2    -32.6    -32.6
+``req_valid``         hold       346.3    346.3    263.7    263.7    221.5    221.5
+``req_data[0]``       setup      -257.8   -257.8   -204.3   -204.3   -170.8   -170.8
+``req_data[0]``       hold       405.3    405.3    305.7    305.7    251.0    251.0
+``req_data[63]``      setup      -270.4   -270.4   -217.5   -217.5   -182.4   -182.4
+``req_data[63]``      hold       371.0    371.0    287.9    287.9    240.5    240.5
+``req_ready``         c2o max    802.6    802.7    582.8    582.8    456.8    456.8
+``req_ready``         c2o min    610.7    610.7    447.9    447.9    352.8    352.8
+``rsp_ready``         setup      20.4     20.4     -20.9    -20.9    -34.2    -34.2
+``rsp_ready``         hold       382.5    382.5    296.6    296.6    248.6    248.6
+``rsp_valid``         c2o max    855.0    855.1    625.0    624.9    493.9    493.9
+``rsp_valid``         c2o min    592.8    592.9    438.7    438.8    349.1    349.1
+``rsp_data[0]``       c2o max    723.0    723.0    528.5    528.5    418.5    418.5
+``rsp_data[0]``       c2o min    628.3    628.3    462.7    462.7    364.8    364.8
+``rsp_data[89]``      c2o max    632.8    632.8    462.7    462.7    365.0    365.0
+``rsp_data[89]``      c2o min    545.7    545.7    402.2    402.2    319.2    319.2
+``snp_ready``         setup      -36.9    -36.9    -46.6    -46.6    -47.3    -47.3
+``snp_ready``         hold       395.9    395.9    294.4    294.4    237.7    237.7
+``snp_valid``         c2o max    942.0    942.0    700.5    700.5    561.0    561.0
+``snp_valid``         c2o min    663.9    663.9    494.4    494.4    397.1    397.1
+``snp_data[0]``       c2o max    623.2    623.2    455.3    455.3    358.7    358.7
+``snp_data[0]``       c2o min    538.4    538.4    396.2    396.2    313.7    313.7
+``snp_data[114]``     c2o max    742.7    742.7    545.1    545.0    430.1    430.1
+``snp_data[114]``     c2o min    649.4    649.3    476.4    476.3    376.0    376.0
+``s_axi_awvalid``     setup      -166.3   -166.3   -143.9   -143.9   -123.2   -123.2
+``s_axi_awvalid``     hold       402.6    402.6    305.4    305.4    245.7    245.7
+``s_axi_wdata[0]``    setup      -291.9   -291.8   -229.8   -229.8   -187.3   -187.3
+``s_axi_wdata[0]``    hold       396.9    396.9    303.3    303.3    245.6    245.6
+``s_axi_araddr[11]``  setup      -133.2   -133.2   -109.8   -109.8   -89.5    -89.5
+``s_axi_araddr[11]``  hold       390.9    390.9    294.9    294.9    235.9    235.9
+``s_axi_awready``     c2o max    833.5    833.5    595.3    595.3    458.1    458.1
+``s_axi_awready``     c2o min    619.7    619.7    450.3    450.3    348.7    348.7
+``s_axi_bvalid``      c2o max    790.4    790.4    566.8    566.8    435.9    435.9
+``s_axi_bvalid``      c2o min    582.2    582.2    423.2    423.2    329.5    329.5
+``s_axi_rdata[0]``    c2o max    653.1    653.1    473.9    473.9    368.2    368.2
+``s_axi_rdata[0]``    c2o min    572.5    572.5    417.9    417.9    326.3    326.3
+``scan_in[0]``        setup      -177.5   -177.5   -128.1   -128.0   -103.5   -103.5
+``scan_in[0]``        hold       295.0    295.0    216.6    216.6    176.3    176.3
+``scan_in[15]``       setup      -304.0   -304.0   -234.7   -234.7   -191.0   -191.0
+``scan_in[15]``       hold       397.8    397.8    305.2    305.2    245.4    245.4
+``scan_out[0]``       c2o max    735.5    735.5    536.5    536.5    422.6    422.6
+``scan_out[0]``       c2o min    634.1    634.1    465.2    465.2    368.1    368.1
+``scan_out[15]``      c2o max    652.4    652.3    475.3    475.3    369.9    369.9
+``scan_out[15]``      c2o min    574.8    574.8    419.5    419.5    327.7    327.7
 ====================  =========  =======  =======  =======  =======  =======  =======
 
-The arcs agree to the report's 0.1 ps at every corner. The outputs' tables
-are filled at the load indices of the driving cell and read at 10 fF by
+The arcs agree to within 0.1 ps at SS and FF and 0.2 ps at TT. The outputs'
+tables are filled at the load indices of the driving cell and read at 10 fF by
 linear interpolation or, below the first index, by extrapolation; loads far
 from 10 fF were not checked.
 
@@ -475,21 +514,28 @@ table, with the run or review case that records each.
 =============================================  =================================================  ==============
 Weakness                                       Consequence for the top level                      Record
 =============================================  =================================================  ==============
-Timing models checked at 44 arcs of 22 ports   Read both models of a corner, late as max and      views-3
+Timing models checked at 44 arcs of 22 ports   Read both models of a corner, late as max and      views-5
 at 10 fF, output tables filled at the          early as min. Output loads far from the checked
 driver's load indices, output transitions      10 fF and input slews are not checked. Sign-off
 not derated                                    at the top times the block flat
-Hold inside the block is +3.2 ps at FF and     Flat timing at the top may read hold inside the    signoff-3
-+8.2 ps at SS                                  block a few ps worse than the block alone
-Timing and power through the fakeram macros    Paths through the macros, the power and the drop   signoff-3
+Hold inside the block is +4.9 ps at FF and     Flat timing at the top may read hold inside the    signoff-6
++15.9 ps at SS                                 block a few ps worse than the block alone
+The ``csr_clk`` pin may arrive from 45.9 ps    Balance the two pins as one clock, the top         views-5
+before to 37.9 ps after the ``core_clk`` pin   level's uncertainty between them included
+Port skew of ``core_clk`` is 55.0 ps at SS,    The port budgets count from the mean arrival;      signoff-6
+0.5 ps inside the specification's 55.6 ps      the port registers spread to within 0.5 ps of
+                                               the bound
+The written SDC's budgets name one reference   Shift-mode setup of ``core_rst_n`` reads 19.25 ps  views-5
+register chosen over three corners             worse at SS than sign-off's in plain OpenSTA
+Timing and power through the fakeram macros    Paths through the macros, the power and the drop   signoff-6
 rest on their single typical view and the      are estimates
 locked power figure
-The block uses 1.77% (VDD) and 1.46% (VSS) of  The chip's grid above the block's straps may add   signoff-3
+The block uses 1.77% (VDD) and 1.47% (VSS) of  The chip's grid above the block's straps may add   signoff-6
 the 3% drop limit under its feed model         at most the rest, fed at least as densely
-``snp_valid`` is driven over 95 um of wire     Its clock-to-output rises with load faster than    views-3
-from a buffer inside the block (9.5 fF)        the other outputs'
+``snp_valid`` is driven over 14.6 fF of wire   Its clock-to-output rises with load faster than    views-5
+from a buffer inside the block                 the other outputs'
 In the RTL of signoff-1, the AXI slave can     A transfer accepted there completes with SLVERR.   D1
-accept a transfer in the first two core        Fixed in the RTL of signoff-3, with
+accept a transfer in the first two core        Fixed since the RTL of release 1.0, with
 cycles of a core reset                         ``core_rst_n`` held for 5 cycles
 ``EGRESS_DEPTH`` of 10: random traffic can     Sustained random traffic may throttle the          D2
 fall to 0.996 requests per cycle               request channel slightly

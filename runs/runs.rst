@@ -50,6 +50,9 @@ figure that the run does not produce.
    grt-5       e99f77f     global route  +40.1     0.0         +10.0 ps   0         --      --           88,036
    route-3     e99f77f     detail route  +14.7     0.0         -8.6 ps    --        0       --           --
    eco-5       e99f77f     ECO           +14.7     0.0         +5.0 ps    --        --      --           stopped
+   eco-6       72aa755     ECO           +23.5     0.0         +3.8 ps    --        0       --           88,101
+   eco-6 vt    72aa755     flavour swap  +23.5     0.0         +4.5 ps    --        --      --           88,101
+   signoff-6   72aa755     sign-off      +23.5     0.0         +4.9 ps    --        0       12,880       88,101
    ==========  ==========  ============  ========  ==========  =========  ========  ======  ===========  ========
 
 Function runs of ``signoff`` are given in the following table.
@@ -88,6 +91,8 @@ signoff-4    7076ef0   ECO configuration, every check, frozen    FAIL: slack (-2
                        from 1.0's final database                 (log_overflow), lvs and drc (empty sites),
                                                                  routing (corner spacing); frozen and goals
                                                                  PASS; own scripts PASS
+signoff-6    72aa755   every check, both modes, three corners,   SIGNOFF PASS, 29 passed; own scripts PASS on
+                       lock compared, on release 1.0.1's build   the same build
 ===========  ========  ========================================  =============================================
 
 The project's own checks are given in the following table.
@@ -157,4 +162,6 @@ ci-16             c37021f   .ci/run on a clean clone, empty HOME,     9 passed, 
 ci-17             503fc5d   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 20.3 min (1,218 s), 18 s
                             machine otherwise idle, flow lane at 10   over the aim; place 892 s, its check 314 s
                             threads
+views-5           72aa755   make views, views-check and views-clocks  PASS at 5 ps: largest 0.1, 0.2, 0.1 ps at SS,
+                            on signoff-6's final database             TT, FF; csr_clk pin window -45.9 to +37.9 ps
 ================  ========  ========================================  =============================================

@@ -11,22 +11,21 @@ registers in the interface (`doc/interface.rst`).
 
 The RTL is that of release 1.0.1, in which each bank's issue logic reads the
 CTRL enable at the edge at which a register write acts (interface, Ordering
-and collisions, and Revisions). Its layout is not finished or signed off
-yet. Its build from synthesis is routed with no marker, and on extracted
-parasitics reads setup +14.7 ps and hold -8.6 ps at SS before the ECO
-stage's repair (runs grt-5 and route-3, commit e99f77f). The ECO stage,
-the swap and final stages and the sign-off are the next work.
+and collisions, and Revisions). Its layout was built from synthesis and
+signed off: `make signoff` on commit 72aa755 beside the locked limits gave
+SIGNOFF PASS (29 passed; frozen, antenna, levels, faults and record not
+applicable), and every own script passed on the same build (run
+signoff-6). `signoff/pending` holds only the rows of release 1.1 (section
+Release 1.1). The release run of release 1.0.1, `make signoff` with
+`--release` from a clean clone, has not been run yet.
 
-Release 1.0 (commit 773ab80, run release-1.0) was signed off with SIGNOFF
-PASS and an empty `signoff/pending`, and every own script passed on the same
-build (run signoff-3). Its bank issue logic gave a request that issues at the
-second edge after a CTRL write's handshake the old enable, so release 1.0.1
-replaces it. The target table and the picture below are of release 1.0's
-layout (signoff-3, commit 0fbc533), which the new build will replace.
+Release 1.0 (commit 773ab80, run release-1.0) was signed off the same way.
+Its bank issue logic gave a request that issues at the second edge after a
+CTRL write's handshake the old enable, so release 1.0.1 replaces it.
 
-![Routed block by unit](runs/signoff-3-units.png)
+![Routed block by unit](runs/signoff-6-units.png)
 
-The picture shows the routed block of run signoff-3, with its standard cells
+The picture shows the routed block of run signoff-6, with its standard cells
 coloured by unit: the four bank columns of macros along the south edge, each
 bank's logic in its channel and spreading north to the response and snoop
 queues under the north pin edge, and the registers beside the west pin edge.
@@ -37,41 +36,38 @@ It is drawn by `flow/unit_picture.py` (`make unit-picture`).
 The following table gives each target of the specification against its
 measured figure and the run that measured it. The runs and their commits are
 listed in `runs/runs.rst`. The figures on the routed design come from run
-signoff-3, a `make signoff` from a clean clone of commit 0fbc533 beside the
-locked limits, on the rebuild with every closure fix, the ECO stage and its
-swap stage. They are figures of release 1.0. The build of release 1.0.1 has
-so far given setup -13.6 ps at placement (limit -55 ps, place-6), setup
-+40.1 ps and hold +10.0 ps with no overflow at global route (grt-5), and 0
-routing markers with setup +14.7 ps and hold -8.6 ps at SS on extracted
-parasitics before the ECO stage's repair (route-3).
+signoff-6, a `make signoff` on commit 72aa755 beside the locked limits, on
+the release 1.0.1 build from synthesis (synth-4, place-6, cts-6, grt-5,
+route-3) with the ECO stage and its swap stage (eco-6).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at placement (SS, 5% OCV, ideal clocks) | slack >= -55 ps at placement | +13.1 ps, TNS 0 | place-5 |
-| Global route (SS, TT, FF, estimated parasitics) | slack >= 0, repaired to margins of 40 ps setup and 10 ps hold | setup +41.4 ps, hold +10.0 ps, no overflow, 6,311 hold buffers | grt-4 |
-| Setup, extracted parasitics (func; SS, TT, FF) | slack >= 0 | +18.4 ps, +211.1 ps, +299.0 ps | signoff-3 |
-| Hold, extracted parasitics (both modes; SS, TT, FF) | slack >= 0 | +8.2 ps, +8.8 ps, +3.2 ps | signoff-3 |
-| Slew (Liberty, 320 ps) and load | no pin over | none over (worst 282.3 ps at SS) | signoff-3 |
-| Clock-pin slew at TT | <= 60 ps | 52.1 ps, none over | signoff-3 |
-| Port skew, core_clk | <= 55.6 ps | 49.8 ps (SS) | signoff-3 |
-| Output ports with a buffer of their own | every port | every port | signoff-3 |
-| Throughput, workload | >= 1.0 request per cycle | 1.0 | signoff-3, `test=workload` |
-| Throughput, random addresses | (figure only) | 0.996 | signoff-3, `test=random +seed=1` |
-| Request to snoop | <= 7 cycles | 6 | signoff-3, `test=latency` |
-| Same-set read to write-back | <= 6 cycles | 4 | signoff-3, every run (`rmw_cycles`) |
-| SLVT share | <= 28% of standard cells | 7.91% on the final database | signoff-3 (own script) |
-| Approved cells only | no other cell | PASS on the synthesized netlist and every database, the ECO's and the swap stage's included | signoff-3 (own script) |
-| Cells (lock ceiling; planned 50,000) | <= 100,000 | 70,081 synthesized, 78,280 placed standard cells | signoff-3 |
-| Die area | <= 98,453 um2 | 98,452 um2 (443.16 x 222.16 um) | signoff-3 |
-| Mutants (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-3 |
-| Line and branch coverage | 90% | 98.8%, 98.2% | signoff-3 |
-| Equivalence, final against synthesized netlist | every point | 17,916 of 17,916 registers, 249 of 249 outputs | signoff-3 |
-| Gate-level simulation, synthesized and final netlists | every run from four starts | 24 of 24 items (12 runs each) | signoff-3 |
-| Scan shift, four-state check after reset | own scripts | PASS: 16 of 16 chains on the final netlist; no unknown output after reset | signoff-3 (own scripts) |
-| Static IR drop | <= 3% per rail | VDD 1.77%, VSS 1.46% | signoff-3 |
-| Power, workload at TT | (figure only) | 132.7 mW (112.8 mW in the macros, an estimate) | signoff-3 |
-| Routing | no marker, no open or short | 0 markers, 0 opens, 0 shorts | signoff-3 |
-| DRC deck, LVS | clean | 0 markers in the judged rules on 207 of 1,035 windows; LVS traced without a deck, no open or short | signoff-3 |
+| Core clock, setup at placement (SS, 5% OCV, ideal clocks) | slack >= -55 ps at placement | -13.6 ps, TNS -0.014 ns | place-6 |
+| Global route (SS, TT, FF, estimated parasitics) | slack >= 0, repaired to margins of 40 ps setup and 10 ps hold | setup +40.1 ps, hold +10.0 ps, no overflow, 6,027 hold buffers | grt-5 |
+| Setup, extracted parasitics (func; SS, TT, FF) | slack >= 0 | +23.5 ps, +242.4 ps, +297.1 ps | signoff-6 |
+| Hold, extracted parasitics (both modes; SS, TT, FF) | slack >= 0 | +15.9 ps, +12.2 ps, +4.9 ps | signoff-6 |
+| CTRL enable to each bank's issue logic (SS, TT, FF) | slack >= 0 | setup at least +190.9 ps, hold at least +85.0 ps | views-5 |
+| Slew (Liberty, 320 ps) and load | no pin over | none over (worst 286.8 ps at SS) | signoff-6 |
+| Clock-pin slew at TT | <= 60 ps | 55.9 ps, none over | signoff-6 |
+| Port skew, core_clk | <= 55.6 ps | 55.0 ps (SS) | signoff-6 |
+| Output ports with a buffer of their own | every port | every port | signoff-6 |
+| Throughput, workload | >= 1.0 request per cycle | 1.0 | signoff-6, `test=workload` |
+| Throughput, random addresses | (figure only) | 0.996 | signoff-6, `test=random +seed=1` |
+| Request to snoop | <= 7 cycles | 6 | signoff-6, `test=latency` |
+| Same-set read to write-back | <= 6 cycles | 4 | signoff-6, every run (`rmw_cycles`) |
+| SLVT share | <= 28% of standard cells | 7.13% on the final database | signoff-6 (own script) |
+| Approved cells only | no other cell | PASS on the synthesized netlist and every database, the ECO's and the swap stage's included | signoff-6 (own script) |
+| Cells (lock ceiling; planned 50,000) | <= 100,000 | 70,592 synthesized, 78,568 placed standard cells | signoff-6 |
+| Die area | <= 98,453 um2 | 98,452 um2 (443.16 x 222.16 um) | signoff-6 |
+| Mutants (default draw) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-6 |
+| Line and branch coverage | 90% | 98.8%, 98.2% | signoff-6 |
+| Equivalence, final against synthesized netlist | every point | 17,916 of 17,916 registers, 249 of 249 outputs | signoff-6 |
+| Gate-level simulation, synthesized and final netlists | every run from four starts | 24 of 24 items (12 runs each) | signoff-6 |
+| Scan shift, four-state check after reset | own scripts | PASS: 16 of 16 chains on the final netlist; no unknown output after reset | signoff-6 (own scripts) |
+| Static IR drop | <= 3% per rail | VDD 1.77%, VSS 1.47% | signoff-6 |
+| Power, workload at TT | (figure only) | 132.7 mW (112.8 mW in the macros, an estimate) | signoff-6 |
+| Routing | no marker, no open or short | 0 markers, 0 opens, 0 shorts | signoff-6 |
+| DRC deck, LVS | clean | 0 markers in the judged rules on 207 of 1,035 windows; LVS traced without a deck, no open or short | signoff-6 |
 
 ## Release 1.0.1
 
@@ -85,28 +81,21 @@ collisions). Ports, registers, pins, clocks, memories and scan chains are
 those of release 1.0.
 
 - The bench passes 16 of 16 items, with 30 of 30 and 20 of 20 mutants
-  (bench-4). Its enables run places a request at a CTRL write's handshake
-  edge and at the edge after it, for a disable and an enable, checks the
-  outcome of each, and fails on release 1.0's RTL.
-- The layout is rebuilt from synthesis, because no routed database of
+  (bench-4, and again in signoff-6). Its enables run places a request at a
+  CTRL write's handshake edge and at the edge after it, for a disable and
+  an enable, checks the outcome of each, and fails on release 1.0's RTL.
+- The layout was rebuilt from synthesis, because no routed database of
   release 1.0 was left to take an ECO. Detailed routing ended at 0 markers
-  (route-3). On extracted parasitics the routed block reads setup +14.7,
-  +241.8 and +302.4 ps and hold -8.6, -3.0 and -4.1 ps at SS, TT and FF; the
-  ECO stage split one clock leaf (64.9 ps at TT) and added 64 hold buffers
-  (estimated hold +5.0 ps at FF), and its second route was stopped by hand,
-  since it could not end with the stages after it in this build's time
-  (eco-5).
-- Not yet done: the ECO stage's route, the swap stage, the final stage,
-  `make signoff`, the hand-off views, the integration notes' figures and the
-  window of the `csr_clk` pin against the `core_clk` pin there, and the
-  release run. `make views-clocks`, which reports the slacks between the
-  clocks and from each bank enable into its bank, has run on the routed
-  block before the ECO stage (route-3): the enable paths are at least
-  197.8 ps clear for setup and 84.3 ps for hold at every corner, and the
-  `csr_clk` pin window there is -47.3 to +37.5 ps against `core_clk`, a
-  figure of that database, not of the block to be handed off.
-  `flow/views_tables.py` has printed the clock tables from real reports and
-  the model table only from made-up ones.
+  (route-3). The ECO stage split one clock leaf (64.9 ps at TT), added 64
+  hold buffers and routed the block again to 0 markers; the swap stage found
+  no setup miss and swapped no cell (eco-6).
+- Sign-off: SIGNOFF PASS with every own script passing (signoff-6). The
+  paths from each bank's enable register into its bank are at least
+  190.9 ps clear for setup and 85.0 ps for hold at every corner (views-5).
+- Hand-off views: every view written, each corner's two models within
+  0.2 ps of the flat block (views-5). The integration notes give their
+  figures and the window of the `csr_clk` pin against the `core_clk` pin,
+  -45.9 to +37.9 ps.
 
 ## Release 1.0
 
@@ -114,22 +103,10 @@ Release 1.0 of `snoop_filter` is commit 773ab80. `make signoff` with
 `--release` from a clean clone of that commit gave SIGNOFF PASS at
 `snoop_filter` (30 checks passed; frozen, antenna, levels and faults not
 applicable), and every own script passed on the same build (run
-release-1.0). Every figure that it measured equals the one in the table
-above; its record check found all 19 recorded figures again.
-
-- Closed: all seven failing classes of signoff-1 and review finding D1
-  (`doc/design_review.rst`), the routing, DRC and GDS failures and the
-  clock-pin slew of signoff-2, and the hand-off views with models within
-  0.1 ps of the flat block (views-3).
-- Open in `signoff/pending`: nothing.
-- Left out by the run: the DRC deck ran on 207 of the die's 1,035 windows;
-  LVS traced the GDS's metal to the cells' pins without a deck, since ASAP7
-  has none; 337 of 58,053 RTL compare points rest on random cycles; the
-  fakeram macros have a single typical timing view and a fixed power figure,
-  so timing through them, the power and the drop are estimates.
-- `signoff` takes `--record` and `--release` only in separate runs, so the
-  figures were recorded by signoff-3 on the same database and compared by
-  the release run.
+release-1.0). Every figure that it measured equals that of signoff-3
+(setup +18.4, +211.1 and +299.0 ps and hold +8.2, +8.8 and +3.2 ps at SS,
+TT and FF); its record check found all 19 recorded figures again. Its
+layout is replaced by release 1.0.1's, and its database is not kept.
 
 ## Release 1.1
 
@@ -164,20 +141,22 @@ Closed:
   bench. `signoff run --only lock,design,bench` and `--only mutants,coverage`
   pass (bench-3: 50 of 50 mutants, 98.8% lines, 98.2% branches).
 - Cell list and cell check, constraints for both modes, the designed
-  floorplan, the planned clock tree, detailed routing, the GDS and three full
-  sign-off runs (signoff-1 on commit 9fc5b96, signoff-2 on commit 20e6f66,
-  signoff-3 on commit 0fbc533, the last one SIGNOFF PASS).
+  floorplan, the planned clock tree, detailed routing, the GDS and four full
+  sign-off runs of the block (signoff-1 on commit 9fc5b96, signoff-2 on
+  commit 20e6f66, signoff-3 on commit 0fbc533 for release 1.0, and
+  signoff-6 on commit 72aa755 for release 1.0.1, the last two SIGNOFF
+  PASS).
 - RTL freeze at commit c1c8d75, with one change since for review finding D1
   (commit 43c1727): the AXI slave takes the synchronized core reset and drops
   its readys at the next csr_clk edge, and the core logic takes the reset two
   core cycles later, so no transfer is accepted while the core logic is in
   reset. The minimum `core_rst_n` length is now 5 core cycles. The resets run
   starts a core reset in each of 26 core cycles around a write and a read.
-  In signoff-3 the final netlist was proved equal to the synthesized one, and
+  In signoff-6 the final netlist was proved equal to the synthesized one, and
   gate-level simulation of both passed every run.
 - Cause fixes of the seven failing classes of signoff-1, each in
   `doc/design_review.rst` (closure table), rebuilt from synthesis and judged
-  by signoff-3:
+  by signoff-3, and carried by release 1.0.1's build (signoff-6):
   - scan chains stitched by clock-gate group (84 crossings, each SI pin at a
     crossing on a branch buffer of its own), a port buffer on every
     `scan_out`, and a planned `scan_en` tree of 984 buffers;
@@ -201,7 +180,9 @@ Closed:
   acts (release 1.0.1, commit e99f77f). The enables run of the bench checks
   requests accepted at the write's handshake edge and at the edge after it,
   for a disable and an enable, and fails on the RTL of release 1.0 with 20
-  errors (bench-4).
+  errors (bench-4). The rebuilt layout is signed off (signoff-6), with the
+  enable paths at least 190.9 ps clear for setup and 85.0 ps for hold
+  (views-5).
 - CI in two lanes at pinned thread counts, within its 20-minute aim on the
   earlier machine (ci-8:
   12.6 min on a clean clone of 7b5641d, the machine otherwise idle; ci-9:
@@ -217,9 +198,9 @@ Closed:
 - Hand-off views with a late and an early Liberty model per corner, each
   corner written in a session of its own, with the derates folded into each
   arc of the timing graph, output tables filled at loads outside the block
-  and output pins without capacitance. On signoff-3's database every one of
-  the 44 checked port arcs is within 0.1 ps of the flat routed block at SS,
-  TT and FF (views-3, `doc/integration.rst`).
+  and output pins without capacitance. On signoff-6's database every one of
+  the 44 checked port arcs is within 0.2 ps of the flat routed block at SS,
+  TT and FF (views-5, `doc/integration.rst`).
 
 Open and listed weaknesses (`signoff/pending` lists only the release 1.1
 items of section Release 1.1):
@@ -244,11 +225,20 @@ items of section Release 1.1):
 - CI takes 20.3 min alone on the present machine (ci-17), 18 s over its
   20-minute aim; its flow lane's placement sets that time.
 - The detailed router cannot route only the changed nets of a routed block,
-  so the ECO routes the whole block again. The new route moved the worst
-  setup by 19 to 27 ps against the figure that the repair read (eco-3,
-  eco-4), which the swap stage repairs after it, and the FF hold from
-  +5.0 ps after repair to +3.2 ps. Hold misses after the route could not be
-  repaired without another route.
+  so the ECO routes the whole block again, in 120 min on the present
+  machine (eco-6). The new route moved the worst setup by -19 to -27 ps
+  against the figure that the repair read in eco-3 and eco-4, which the swap
+  stage repairs after it, and by +8.8 ps in eco-6; it moved the FF hold from
+  +5.0 ps after repair to +3.2 ps (eco-4) and +3.8 ps (eco-6). Hold misses
+  after the route could not be repaired without another route.
+- The port skew of `core_clk` at SS is 55.0 ps against the 55.6 ps limit
+  (signoff-6), set by `u_bank_2.r_request[26]`; release 1.0's was 49.8 ps.
+- Read in plain OpenSTA, the written SDC of shift mode gives setup 19.25 ps
+  below sign-off's at SS, because its port budgets name one reference
+  register chosen over all three corners, which arrives 19.2 ps later at SS
+  than sign-off's own choice there, and 11.3 ps below at FF, whose path was
+  not read. The functional figures differ by up to 0.8 ps, for a cause not
+  read (views-5).
 - The clock-leaf split sits in the ECO, on extracted wires, rather than in
   the tree step, whose estimated clock wires did not show the wide leaves.
 - The hold work left after the stitch change is skew between gated branches
@@ -264,9 +254,9 @@ items of section Release 1.1):
 - One mutant of the draw with `--seed 2` survives (`sf_csr.v`, write
   registers reloaded at every edge). It shows only with a `csr_rst_n` pulse of
   one `csr_clk` edge, below the specification's minimum (design review D3).
-- What signoff-3 left out or estimated: the DRC deck ran on 207 of the
+- What signoff-6 left out or estimated: the DRC deck ran on 207 of the
   die's 1,035 windows, drawn by signoff (`--seed` draws others); ASAP7 has no
-  LVS deck, so LVS traced metal to the cells' pins; 337 of 58,053 compare
+  LVS deck, so LVS traced metal to the cells' pins; 301 of 58,053 compare
   points of the RTL check rest on 20,000 random cycles; equivalence was
   proved with `scan_en` at 0 and left the 16 `scan_out` ports out; the
   macros' power is the locked figure and their timing a single typical view.
@@ -277,7 +267,7 @@ items of section Release 1.1):
 only SIGNOFF PASS signs it off. `make signoff` runs it beside the own scripts
 on the block's netlists and databases. Items that still fail stand in
 `signoff/pending`, one row each with its figure, cause and run. `runs/signoff.csv` holds the main
-figures of run signoff-3, written by `signoff run --record`. The
+figures of run signoff-6, written by `signoff run --record`. The
 block is one level with no hardened partition, so no flat-timing script is
 needed. The project's own scripts cover what `signoff` does not judge: the
 approved-cell list and SLVT share on every netlist (`scripts/check_cells.py`),
@@ -297,7 +287,7 @@ is a goal on the bench's `bench_max_rmw_cycles` figure in the locked limits.
 | `make synth` ... `make final` | ORFS stages into `build/flow/`, a database after each; `make eco` is the timing ECO on the routed database and `make eco-vt` its swap stage, between `route` and `final` |
 | `make own-checks` | the project's own scripts on their test cases |
 | `make scan-shift`, `make xcheck`, `make cell-checks` | scan shift, four-state check and approved-cell check on the built netlists |
-| `make signoff` | the whole build, every own script and `signoff run` with every check (synthesis to global route 64 min at 12 threads, routing 65 min and the ECO 82 min at 14 threads, the swap stage 4 min, the final stage 7 min, and the sign-off run with the own scripts 26 min at 12 jobs, in grt-4, route-2, eco-4 and signoff-3; on the present machine synthesis to global route took 122 min and routing 124 min, in grt-5 and route-3) |
+| `make signoff` | the whole build, every own script and `signoff run` with every check (synthesis to global route 64 min at 12 threads, routing 65 min and the ECO 82 min at 14 threads, the swap stage 4 min, the final stage 7 min, and the sign-off run with the own scripts 26 min at 12 jobs, in grt-4, route-2, eco-4 and signoff-3; on the present machine synthesis to global route took 122 min, routing 124 min, the ECO 129 min, the swap and final stages 18 min and the sign-off run with the own scripts 41 min at 10 jobs, in grt-5, route-3, eco-6 and signoff-6) |
 | `make handoff` | the hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make views-check` | each Liberty model against the flat routed block, at 5 ps |
 | `make views-clocks` | worst slacks between the two clocks and from the bank enables at SS, TT and FF, with the sign-off constraints; `flow/views_tables.py build/views/check` prints them and the model check as the integration notes' tables |
