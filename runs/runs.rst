@@ -57,43 +57,45 @@ figure that the run does not produce.
 
 Function runs of ``signoff`` are given in the following table.
 
-===========  ========  ========================================  =============================================
-Run          Commit    Checks                                    Result
-===========  ========  ========================================  =============================================
-bench-1      c1c8d75   lock, design, bench                       PASS, req_per_cycle 1.0, latency 6, rmw 4,
-                                                                 random 0.9936
-mutants-1    c1c8d75   mutants, coverage                         PASS, 26 of 30 and 20 of 20, four survivors
-mutants-2    778906e   mutants, coverage (default and seed 2)    PASS, 30 of 30 and 20 of 20 (seed 2: 28, 19)
-mutants-3    0b50d18   mutants, seed 2                           PASS, 29 of 30 and 19 of 20
-bench-2      0b50d18   lock, design, bench, mutants              PASS, 30 of 30 and 20 of 20, random 0.996
-signoff-1    9fc5b96   every check, both modes, three corners    FAIL: routing, ir, slack, clocks, electrical;
-                                                                 gatesim 24 of 24 on the synthesized and final
-                                                                 netlists; each failing item in signoff/pending
-bench-3      43c1727   lock, design, bench; mutants; coverage    PASS, rmw 4, latency 6, 50 of 50 mutants,
-                                                                 98.8% lines and 98.2% branches; the two D1
-                                                                 bad-input patches fail the resets run
-signoff-2    20e6f66   every check, both modes, three corners    FAIL: routing, drc, lvs (patch wires dropped by
-                                                                 the ECO's extraction), clock-pin slew at TT;
-                                                                 timing, slew, drop, equiv, gatesim 24 of 24 PASS
-gatesim-2    2d0f7dd   gatesim on synth-3's netlist (with the    12 of 12 runs PASS from four starts, resets run
-                       D1 change); equiv, rtl, structure,        included; the final item and the other checks
-                       crossings                                 stopped for want of a routed database (error)
-signoff-3    0fbc533   every check, both modes, three corners,   SIGNOFF PASS, 29 passed, empty pending list;
-                       lock compared                             own scripts PASS on the same build
-release-1.0  773ab80   every check with --release, lock and      SIGNOFF PASS, 30 passed, record 19 of 19
-                       record compared                           figures equal; own scripts PASS
-eco-bench-1  08b8093   1.1 bench, mutants and coverage on the    PASS, 12 of 12 runs, 30 of 30 and 20 of 20,
-                       patched copies; 1.1 bench on 1.0 RTL      99.05% lines; on 1.0 RTL errors and races fail
-bench-4      26bcc1e   lock, design, bench; mutants; 1.1 bench   PASS, 16 of 16 items, 30 of 30 and 20 of 20,
-                       on the patched copies; enables run on     eco-bench 16 of 16; on a38326a's RTL the
-                       the RTL before the issue-rule change      enables run fails (20 errors, CTRL edges)
-signoff-4    7076ef0   ECO configuration, every check, frozen    FAIL: slack (-2.2 ps SS), equiv and rtl
-                       from 1.0's final database                 (log_overflow), lvs and drc (empty sites),
-                                                                 routing (corner spacing); frozen and goals
-                                                                 PASS; own scripts PASS
-signoff-6    72aa755   every check, both modes, three corners,   SIGNOFF PASS, 29 passed; own scripts PASS on
-                       lock compared, on release 1.0.1's build   the same build
-===========  ========  ========================================  =============================================
+=============  ========  ========================================  =============================================
+Run            Commit    Checks                                    Result
+=============  ========  ========================================  =============================================
+bench-1        c1c8d75   lock, design, bench                       PASS, req_per_cycle 1.0, latency 6, rmw 4,
+                                                                   random 0.9936
+mutants-1      c1c8d75   mutants, coverage                         PASS, 26 of 30 and 20 of 20, four survivors
+mutants-2      778906e   mutants, coverage (default and seed 2)    PASS, 30 of 30 and 20 of 20 (seed 2: 28, 19)
+mutants-3      0b50d18   mutants, seed 2                           PASS, 29 of 30 and 19 of 20
+bench-2        0b50d18   lock, design, bench, mutants              PASS, 30 of 30 and 20 of 20, random 0.996
+signoff-1      9fc5b96   every check, both modes, three corners    FAIL: routing, ir, slack, clocks, electrical;
+                                                                   gatesim 24 of 24 on the synthesized and final
+                                                                   netlists; each failing item in signoff/pending
+bench-3        43c1727   lock, design, bench; mutants; coverage    PASS, rmw 4, latency 6, 50 of 50 mutants,
+                                                                   98.8% lines and 98.2% branches; the two D1
+                                                                   bad-input patches fail the resets run
+signoff-2      20e6f66   every check, both modes, three corners    FAIL: routing, drc, lvs (patch wires dropped by
+                                                                   the ECO's extraction), clock-pin slew at TT;
+                                                                   timing, slew, drop, equiv, gatesim 24 of 24 PASS
+gatesim-2      2d0f7dd   gatesim on synth-3's netlist (with the    12 of 12 runs PASS from four starts, resets run
+                         D1 change); equiv, rtl, structure,        included; the final item and the other checks
+                         crossings                                 stopped for want of a routed database (error)
+signoff-3      0fbc533   every check, both modes, three corners,   SIGNOFF PASS, 29 passed, empty pending list;
+                         lock compared                             own scripts PASS on the same build
+release-1.0    773ab80   every check with --release, lock and      SIGNOFF PASS, 30 passed, record 19 of 19
+                         record compared                           figures equal; own scripts PASS
+eco-bench-1    08b8093   1.1 bench, mutants and coverage on the    PASS, 12 of 12 runs, 30 of 30 and 20 of 20,
+                         patched copies; 1.1 bench on 1.0 RTL      99.05% lines; on 1.0 RTL errors and races fail
+bench-4        26bcc1e   lock, design, bench; mutants; 1.1 bench   PASS, 16 of 16 items, 30 of 30 and 20 of 20,
+                         on the patched copies; enables run on     eco-bench 16 of 16; on a38326a's RTL the
+                         the RTL before the issue-rule change      enables run fails (20 errors, CTRL edges)
+signoff-4      7076ef0   ECO configuration, every check, frozen    FAIL: slack (-2.2 ps SS), equiv and rtl
+                         from 1.0's final database                 (log_overflow), lvs and drc (empty sites),
+                                                                   routing (corner spacing); frozen and goals
+                                                                   PASS; own scripts PASS
+signoff-6      72aa755   every check, both modes, three corners,   SIGNOFF PASS, 29 passed; own scripts PASS on
+                         lock compared, on release 1.0.1's build   the same build
+release-1.0.1  4e1cc51   every check with --release, lock and      SIGNOFF PASS, 30 passed, record 19 of 19
+                         record compared                           figures measured again; own scripts PASS
+=============  ========  ========================================  =============================================
 
 The project's own checks are given in the following table.
 

@@ -15,9 +15,11 @@ and collisions, and Revisions). Its layout was built from synthesis and
 signed off: `make signoff` on commit 72aa755 beside the locked limits gave
 SIGNOFF PASS (29 passed; frozen, antenna, levels, faults and record not
 applicable), and every own script passed on the same build (run
-signoff-6). `signoff/pending` holds only the rows of release 1.1 (section
-Release 1.1). The release run of release 1.0.1, `make signoff` with
-`--release` from a clean clone, has not been run yet.
+signoff-6). Release 1.0.1 is commit 4e1cc51: `make signoff` with
+`--release` from a clean clone of that commit gave SIGNOFF PASS (30 passed,
+the record check finding all 19 recorded figures again), with every own
+script passing (run release-1.0.1). `signoff/pending` holds only the rows of
+release 1.1 (section Release 1.1).
 
 Release 1.0 (commit 773ab80, run release-1.0) was signed off the same way.
 Its bank issue logic gave a request that issues at the second edge after a
@@ -92,6 +94,9 @@ those of release 1.0.
 - Sign-off: SIGNOFF PASS with every own script passing (signoff-6). The
   paths from each bank's enable register into its bank are at least
   190.9 ps clear for setup and 85.0 ps for hold at every corner (views-5).
+- Release run: SIGNOFF PASS with `--release` from a clean clone of
+  commit 4e1cc51, every own script passing and every recorded figure
+  measured again (release-1.0.1).
 - Hand-off views: every view written, each corner's two models within
   0.2 ps of the flat block (views-5). The integration notes give their
   figures and the window of the `csr_clk` pin against the `core_clk` pin,
