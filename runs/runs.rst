@@ -166,4 +166,6 @@ ci-17             503fc5d   .ci/run on a clean clone, empty HOME,     9 passed, 
                             threads
 views-5           72aa755   make views, views-check and views-clocks  PASS at 5 ps: largest 0.1, 0.2, 0.1 ps at SS,
                             on signoff-6's final database             TT, FF; csr_clk pin window -45.9 to +37.9 ps
+ci-18             03adaca   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 24.1 min (1,443 s), over
+                            machine otherwise idle                    the aim; place 1,014 s, its check 422 s
 ================  ========  ========================================  =============================================
