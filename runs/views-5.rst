@@ -74,8 +74,8 @@ Clock tree paths of the models
 ==============================
 
 The least and most clock tree paths of each clock pin, read from the late
-models at the first index of their tables (the smallest input transition),
-are given in the following table. The early models hold the same values.
+models by a session script that is not kept, at the first index of their
+tables (the smallest input transition), are given in the following table. The early models hold the same values.
 
 ======  ==========  ==========  ==========  ==========
 Corner  core_clk    core_clk    csr_clk     csr_clk
