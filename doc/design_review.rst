@@ -251,14 +251,13 @@ included.
 Review of release 1.1
 =====================
 
-Release 1.1 changes only the error log. The log ranks errors by code, 2, 4,
-5, 1, 3 from highest, replaces a held error by one of strictly higher rank,
-and takes the highest rank, then the lowest bank, of the reports of one
-cycle (interface, ERR_LOG). The change is made as a functional ECO on the
-final database of release 1.0 (specification, section Functional ECO of
-revision 1.1). The plan of that ECO was checked in the same way as the plan
-of the block, and the failing cases are given in the following table with
-the fix and the test or run that covers each.
+Release 1.1, which is not part of release 1.0.1, changes only the error
+log's capture rule, which then ranks errors by code (interface, Revisions).
+The change is made as a functional ECO on the final database of release 1.0
+(specification, section Functional ECO of revision 1.1). The plan of that
+ECO was checked in the same way as the plan of the block, and the failing
+cases are given in the following table with the fix and the test or run that
+covers each.
 
 ====  ===========  ===================================  ===================================  ==========================
 ID    Severity     Failing case                         Fix                                  Covered by

@@ -547,7 +547,7 @@ repeats the last register write                length
 Release 1.1
 ===========
 
-Release 1.1 changes only the error log's capture rule (interface, ERR_LOG).
+Release 1.1 changes only the error log's capture rule (interface, Revisions).
 It is not signed off and is not part of this hand-off. Its views of run
 views-4 were written on the ECO database of run eco11-1, which was built on
 release 1.0, and their port arcs differed from 1.0's by up to +9.1 ps (clock

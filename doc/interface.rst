@@ -379,7 +379,7 @@ Offset   Register           Access                 Contents
 =======  =================  =====================  ====================================
 0x000    CTRL               read/write             Bank enables
 0x004    STATUS             read only              Bank states
-0x008    ERR_LOG            read, bit 0 W1C        Highest-ranked error since the clear
+0x008    ERR_LOG            read, bit 0 W1C        First error since the last clear    
 0x00C    COARSE_COUNT       read, write clears     Fallbacks to the coarse copy
 0x010    BROADCAST_COUNT    read, write clears     Broadcast snoops sent
 =======  =================  =====================  ====================================
@@ -419,9 +419,9 @@ Bits    Field        Description
 ERR_LOG
 -------
 
-The error log holds the error of highest rank seen since the last clear, and
-of errors of equal rank the first. Writing 1 to bit 0 with ``wstrb[0]`` at 1
-clears the whole log. Its fields are given in the following table.
+The error log holds the first error captured after a clear. Writing 1 to bit 0
+with ``wstrb[0]`` at 1 clears the whole log. Its fields are given in the
+following table.
 
 ======  ========  =====================================================================
 Bits    Field     Description
@@ -436,31 +436,17 @@ Bits    Field     Description
 17:16   bank      Bank of the error
 ======  ========  =====================================================================
 
-Errors are ranked by code as given in the following table. The same order
-chooses the error that a bank reports from one lookup, and among equal codes
-the lowest way is reported.
+Of the errors that one lookup finds, the bank reports the one of highest
+priority, in the order of codes 2, 4, 5, 1, 3, and among equal codes the one
+of the lowest way. The log is updated at each core cycle in which a bank
+reports an error, as follows.
 
-====  ====  ================================
-Rank  Code  Error
-====  ====  ================================
-1     2     Uncorrectable tag word (fatal)
-2     4     Uncorrectable vector
-3     5     Bad coarse parity
-4     1     Single-bit error in a tag word
-5     3     Single-bit error in the vector
-====  ====  ================================
-
-The log is updated at each core cycle in which a bank reports an error, as
-follows.
-
-* When several banks report in one cycle, the error of highest rank is taken,
-  and of equal ranks the one of the lowest bank. The other reports set
-  overflow.
 * An empty log captures the error. Overflow is then set only if another bank
   reported in the same cycle or the bank flagged a second error of the lookup.
-* A held error is replaced by an error of strictly higher rank, and overflow
-  is then set. The replaced error is not kept. An error of equal or lower
-  rank leaves the held error and sets overflow.
+* When several banks report in one cycle, the lowest bank is captured and the
+  others set overflow.
+* An error that arrives while the log holds one leaves the held error and
+  sets overflow.
 * A clear in the same cycle loses to the error. The cleared log captures the
   error as an empty log does, with overflow from that cycle alone.
 
@@ -607,10 +593,8 @@ Register reset during a transfer  The transfer is abandoned without response. A 
                                   their values otherwise.
 AXI write and read together       The write is served first. The read is accepted after the
                                   write response has been transferred.
-Errors in several banks in one    The error of highest rank is captured, and of equal ranks
-cycle                             the lowest bank's. The others set overflow.
-Error of higher rank while the    The held error is replaced and overflow is set, as under
-log holds one                     ERR_LOG.
+Errors in several banks in one    The lowest bank is captured, the others set overflow.
+cycle
 ================================  =============================================================
 
 Home-agent obligations
@@ -665,8 +649,9 @@ Revision  Change
 1.0.1     A request that issues at any edge after the one at which a CTRL write
           acts sees the new enable (1.0 gave it the old enable for one more
           edge). Ports, registers and the error log are as in 1.0.
-1.1       The error log ranks errors (ERR_LOG). A held error is replaced by one of
-          strictly higher rank, and of several banks in one cycle the one of
-          highest rank is taken. Registers, fields, ports, reset values and scan
-          chains are unchanged.
+1.1       Not part of this release. The error log ranks errors by code, 2, 4, 5,
+          1, 3 from highest. A held error is replaced by one of strictly higher
+          rank, and of several banks in one cycle the one of highest rank is
+          taken, the lowest bank among equal ranks. Registers, fields, ports,
+          reset values and scan chains are unchanged.
 ========  ==========================================================================

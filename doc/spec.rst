@@ -363,15 +363,10 @@ are defined in the interface (section Lookup behaviour).
 
 Each bank reports at most one error per cycle to ``sf_regs``, chosen by the
 priority that the interface gives, and flags any other error of that lookup.
-The register unit ranks the four reports by code, in the order that the
-interface gives under ERR_LOG, and takes the highest, the lower bank winning
-between equal ranks. It captures that error when the log is empty or is
-cleared in the same cycle, or when its rank is strictly higher than that of
-the held code, and sets overflow for any error that it does not keep. Because
-the held code is ranked again from the log register, no rank is stored, and
-the registers, fields and scan chains are those of revision 1.0. The coarse
-counter counts fallbacks and the broadcast counter counts broadcast snoops,
-each adding up to four events per cycle.
+The register unit keeps the first error until software clears it and sets
+overflow for any error that it cannot keep. The coarse counter counts
+fallbacks and the broadcast counter counts broadcast snoops, each adding up to
+four events per cycle.
 
 Registers and clocking
 ======================
@@ -1015,10 +1010,11 @@ since a hold fix adds delay cells that must be routed.
 Functional ECO of revision 1.1
 ==============================
 
-Revision 1.1 changes the error log (section Error handling) on the final
-database of release 1.0. Its scripts and patches are kept in ``eco/``, outside
-the build and CI, and run at commit a38326a, where ``make eco-func`` builds
-release 1.0 and applies them. The RTL change is a patch
+Revision 1.1, which is not part of this release, changes the error log
+(interface, section Revisions) on the final database of release 1.0. Its
+scripts and patches are kept in ``eco/``, outside the build and CI, and run
+at commit a38326a, where ``make eco-func`` builds release 1.0 and applies
+them. The RTL change is a patch
 (``eco/sf_regs.patch``) that make applies to a copy of ``rtl/`` under
 ``build/eco``, and the bench and reference model change by a patch of their
 own. ``make eco-func`` runs the steps in the following table,
@@ -1041,7 +1037,7 @@ Final       flow's final stage     Final database, netlist and GDS
 
 The changed registers are ``log_code``, ``log_way``, ``log_set``,
 ``log_bank`` and ``log_overflow`` (17 flops). ``log_overflow`` differs only
-when the one reporting bank sends a code outside the table, whose rank is 0:
+when the one reporting bank sends a code outside 1 to 5, which 1.1 ranks 0:
 1.0 then takes that bank's multiple-error flag and 1.1 bank 0's. The
 next-state function of ``log_valid`` is that of 1.0. The fan-in cones of the
 17 D pins are taken from the new netlist up to register outputs, 270 cells

@@ -115,10 +115,8 @@ layout is replaced by release 1.0.1's, and its database is not kept.
 
 ## Release 1.1
 
-Release 1.1 changes the error log only: errors are ranked by code (2, 4, 5,
-1, 3 from highest), a held error is replaced by one of strictly higher rank,
-and of several banks in one cycle the highest rank is captured (interface,
-ERR_LOG and Revisions). It was built as a functional ECO on release 1.0's
+Release 1.1 changes only the error log's capture rule, which then ranks
+errors by code (interface, Revisions). It was built as a functional ECO on release 1.0's
 final database and is not signed off. Its scripts, patches and sign-off
 configuration stay in the tree (`eco/`, `design_eco.json`,
 `signoff/snoop_filter_eco.toml`, `signoff/snoop_filter_eco_removed.toml`),
