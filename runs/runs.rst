@@ -168,4 +168,6 @@ views-5           72aa755   make views, views-check and views-clocks  PASS at 5 
                             on signoff-6's final database             TT, FF; csr_clk pin window -45.9 to +37.9 ps
 ci-18             03adaca   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 24.1 min (1,443 s), over
                             machine otherwise idle                    the aim; place 1,014 s, its check 422 s
+ci-19             9449a67   .ci/run on a clean clone, empty HOME,     9 passed, 0 failed in 19.0 min (1,139 s); place
+                            machine otherwise idle                    768 s, its check 362 s
 ================  ========  ========================================  =============================================

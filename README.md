@@ -196,7 +196,8 @@ Closed:
   of 5d2948d). On the present machine, about half as fast, ci-16 passed 9 of
   9 in 24.6 min alone (c37021f), set by the flow lane, and with that lane at
   10 threads ci-17 passed 9 of 9 in 20.3 min (503fc5d), 18 s over the aim,
-  and ci-18 9 of 9 in 24.1 min (03adaca), both alone.
+  ci-18 9 of 9 in 24.1 min (03adaca) and ci-19 9 of 9 in 19.0 min
+  (9449a67), all alone.
   ci-14 (12 of 12, 24.9 min) and ci-15 (9 of 9, 43.5 min) ran niced beside
   the flow.
 - Hand-off views with a late and an early Liberty model per corner, each
@@ -226,10 +227,10 @@ items of section Release 1.1):
   acts is checked only by the reference model, which accepts either enable
   for it.
 - No test logs an error in the cycle in which a core reset takes effect.
-- CI takes 20.3 to 24.1 min alone on the present machine (ci-17, ci-18),
-  over its 20-minute aim. Its flow lane sets that time: in ci-18 placement
-  took 1,014 s and the placed-design check after it 422 s. Which part of
-  that check takes the time was not read.
+- CI takes 19.0 to 24.1 min alone on the present machine (ci-17 to ci-19),
+  over its 20-minute aim in ci-17 and ci-18. Its flow lane sets that time:
+  placement took 768 to 1,014 s and the placed-design check after it 314 to
+  422 s. Which part of that check takes the time was not read.
 - The detailed router cannot route only the changed nets of a routed block,
   so the ECO routes the whole block again, in 120 min on the present
   machine (eco-6). The new route moved the worst setup by -19 to -27 ps
